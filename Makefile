@@ -12,7 +12,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 SLOW_LIBS = $(shell $(ORFS) -s print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')
 MODES = func shift bist
 
-.PHONY: ci bench early signoff synth floorplan place check-place check-place-cases check-floorplan cts check-clock-tree grt route gds
+.PHONY: ci bench early signoff synth floorplan place check-place check-place-cases check-floorplan cts check-clock-tree grt route gds post-route
 
 # cell count, with and without the buffers that synthesis leaves and the
 # floorplan stage removes
@@ -102,14 +102,16 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/4_1_cts.odb
 	cp $(RESULTS)/4_4_cts_hold_shift_fast.odb $@
 
 # clock insertion and skew against the specification's limits, on the
-# database with the tree, and once with the insertion limit set below the
-# measured figure, which must fail
+# routed database with its extracted parasitics, and once with the
+# insertion limit set below the measured figure, which must fail
+ROUTED = ROC_ODB=$(REPAIRED)/6_final.odb ROC_SPEF=$(REPAIRED)/6_final.spef
+
 check-clock-tree:
-	ROC_ODB=$(RESULTS)/4_cts.odb $(CLOCK_TREE_CHECK)
+	$(ROUTED) $(CLOCK_TREE_CHECK)
 	mkdir -p $(BUILD)/cases
-	! ROC_ODB=$(RESULTS)/4_cts.odb ROC_INSERTION_LIMIT=1.0 $(CLOCK_TREE_CHECK) > $(BUILD)/cases/clock_tree_bad.log 2>&1
+	! $(ROUTED) ROC_INSERTION_LIMIT=1.0 $(CLOCK_TREE_CHECK) > $(BUILD)/cases/clock_tree_bad.log 2>&1
 	grep -q '^FAIL insertion .* is above 1.000' $(BUILD)/cases/clock_tree_bad.log
-	@echo "clock_tree passes the tree and fails a limit below its insertion"
+	@echo "clock_tree passes the routed tree and fails a limit below its insertion"
 
 # global routing, then fast-corner and shift hold on the routed parasitics
 # with incremental routing of the changed nets. The routed database keeps
@@ -134,23 +136,49 @@ route: grt
 	$(ORFS) route
 
 # stream, seal ring and chip fill
-# the kit's seal ring script frames the chip. The project's own active and
-# gate poly fill keeps out of every cell, and the kit's metal fill then
-# fills every metal inside the seal ring.
+# the kit's seal ring script frames the chip and its metal fill fills every
+# metal inside the seal ring. The project's own fill then adds active and
+# gate poly outside every cell, and finer metal fill between the wires.
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS = $(KIT_KLAYOUT)/tech/scripts
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 DIE_SIZE = $(shell $(ORFS) -s print-DIE_AREA | awk '{print $$4}')
 
+define seal_and_fill
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
+	    -rd input=$(1)/6_1_merged.gds -rd output=$(1)/6_2_sealed.gds > $(2)/6_2_sealed.log 2>&1
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(1)/6_3_metal_fill.gds \
+	    $(1)/6_2_sealed.gds > $(2)/6_3_metal_fill.log 2>&1
+	klayout -zz -r flow/chip_fill.py -rd input_file=$(1)/6_3_metal_fill.gds \
+	    -rd output_file=$(1)/6_final.gds > $(2)/6_4_chip_fill.log 2>&1
+	cat $(2)/6_4_chip_fill.log
+endef
+
 gds: route
 	$(ORFS) finish
-	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
-	    -rd input=$(RESULTS)/6_1_merged.gds -rd output=$(RESULTS)/6_2_sealed.gds > $(LOGS)/6_2_sealed.log 2>&1
-	klayout -zz -r flow/chip_fill.py -rd input_file=$(RESULTS)/6_2_sealed.gds \
-	    -rd output_file=$(RESULTS)/6_3_device_fill.gds > $(LOGS)/6_3_device_fill.log 2>&1
-	tail -2 $(LOGS)/6_3_device_fill.log
-	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(RESULTS)/6_final.gds \
-	    $(RESULTS)/6_3_device_fill.gds > $(LOGS)/6_4_metal_fill.log 2>&1
+	$(call seal_and_fill,$(RESULTS),$(LOGS))
+
+# post-route repair
+# slew, capacitance, setup and hold are repaired once more on the flow's
+# extracted parasitics, with scan shift hold from a session of its own, and
+# the changed nets are routed again. The result is the final report and
+# stream of a flow variant of its own, which sign-off reads.
+REPAIRED_VARIANT = post_route
+REPAIRED = $(BUILD)/results/ihp-sg13g2/roc_chip/$(REPAIRED_VARIANT)
+REPAIRED_LOGS = $(BUILD)/logs/ihp-sg13g2/roc_chip/$(REPAIRED_VARIANT)
+ORFS_REPAIRED = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    WORK_HOME=$(BUILD) FLOW_VARIANT=$(REPAIRED_VARIANT) NUM_CORES=$(NUM_CORES)
+REPAIR_INPUTS = ROC_ODB=$(RESULTS)/6_final.odb ROC_SPEF=$(RESULTS)/6_final.spef ROC_PINS=$(REPAIRED)/shift_hold_pins.txt
+
+post-route: gds
+	mkdir -p $(REPAIRED) $(REPAIRED_LOGS)
+	$(REPAIR_INPUTS) $(ORFS_REPAIRED) run RUN_SCRIPT=$(CURDIR)/flow/post_route_shift.tcl RUN_LOG_NAME_STEM=7_1_post_route_shift
+	$(REPAIR_INPUTS) ROC_ODB_OUT=$(REPAIRED)/6_1_fill.odb $(ORFS_REPAIRED) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/post_route.tcl RUN_LOG_NAME_STEM=7_2_post_route
+	cp $(RESULTS)/6_final.sdc $(REPAIRED)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(REPAIRED)/6_final.sdc
+	$(ORFS_REPAIRED) do-6_report do-gds
+	$(call seal_and_fill,$(REPAIRED),$(REPAIRED_LOGS))
 
 # sign-off command, by group
 SIGNOFF = signoff run signoff/roc_chip.toml
@@ -165,7 +193,7 @@ early: place
 ci: bench check-reset-x check-reset-x-cases synth early check-place-cases check-floorplan check-scan-cases
 
 # the whole sign-off from a clean build
-signoff: gds
+signoff: post-route
 	$(SIGNOFF) --out build/signoff
 
 # the project's own checks

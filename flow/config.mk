@@ -81,7 +81,15 @@ export CTS_CLUSTER_DIAMETER = 100
 export CTS_BUF_DISTANCE = 350
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ROC_FLOW)/cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.08
+
+# repair margins
+# routed nets came out up to 1.4 times slower in slew than their global
+# route, and sign-off extracts 12% more capacitance at the slow corner, so
+# repair keeps margin on slew, capacitance and setup
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0.1
 
 # routing
 # the layer adjustments are set again before global routing, and the

@@ -122,6 +122,103 @@ foreach inverter $inverters {
 }
 estimate_parasitics -placement
 
+# clock nets over the kit's fanout limit
+# where the tree builder's root drives more than 8 branches, as on the
+# downlink tree, the branches are split among new buffers by position
+set split_master [[ord::get_db] findMaster sg13g2_buf_16]
+set splits 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    if {[llength $loads] <= $fanout_limit} {
+        continue
+    }
+    set loads [lsort -integer -index 1 $loads]
+    set groups [expr {int(ceil([llength $loads] / double($fanout_limit)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+        incr splits
+        set buffer [odb::dbInst_create $block $split_master clkbuf_split_$splits]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set branch [odb::dbNet_create $block clknet_split_$splits]
+        $branch setSigType CLOCK
+        [$buffer findITerm X] connect $branch
+        foreach load $group {
+            [lindex $load 0] connect $branch
+        }
+    }
+    utl::info FLW 56 "[$net getName] split into $groups branches of at most $size"
+}
+global_connect
+estimate_parasitics -placement
+
+# test mode select
+# case analysis holds test_mode in the flow's constraints, and repair then
+# leaves its net alone, which spans the chip from the north pad to every
+# clock mux and reset bypass. The case is lifted while the net is repaired.
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+
+# reset trees
+# repair buffers each synchronised reset, which reaches 6,500 register
+# reset pins, with chains of up to a dozen of the smallest buffers, and
+# setup repair leaves the recovery checks at their ends alone. Every buffer
+# that drives a reset pin, or a buffer of such a tree, takes the 8x size.
+set reset_master [[ord::get_db] findMaster sg13g2_buf_8]
+set reset_nets {}
+foreach inst [$block getInsts] {
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict set reset_nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+}
+set resized 0
+set nets [dict values $reset_nets]
+set seen {}
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+        continue
+    }
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} {
+        $inst swapMaster $reset_master
+        incr resized
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input ne "NULL"} {
+        lappend nets $input
+    }
+}
+utl::info FLW 61 "$resized reset tree buffers took the 8x size"
+detailed_placement
+estimate_parasitics -placement
+
 # repair at the flow's corner
 # the constraints were read again with the tree built, so that every clock
 # is propagated before the setup and hold repair that the stage skipped

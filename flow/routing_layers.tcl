@@ -1,12 +1,13 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # capacity held back per layer
-# metal3 carries the cell pins' escapes and is derated most. Metal2 keeps
-# more of its tracks than the usual 0.65, because with metal4 it is the
-# only vertical layer through the 20 um gaps between the srams of a row,
-# and at 0.65 global routing ended with 520 overflows along the row-axis
-# srams. Metal4 is left nearly whole for the same reason.
+# metal2 and metal4 are the only vertical layers through the 20 um gaps
+# between the srams of a row, and metal3 and metal5 the only horizontal ones
+# through the 33 to 40 um pockets between the outer sram rows and the fifo
+# banks. No cell pin lies in a gap or pocket, so the usual derating of 0.65
+# on metal2 and 0.5 on metal3 bought nothing there and left 520 and then 3
+# overflows along the sram rows and at the fifo banks.
 set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.1

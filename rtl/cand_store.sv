@@ -9,6 +9,7 @@ module cand_store
     input  logic                         dp_reset,
     input  logic                         parity_invert,
 
+    input  logic [7:0]                   next_store_bin,
     input  logic                         store_valid,
     input  logic [7:0]                   store_bin,
     input  logic [3:0]                   store_fine,
@@ -57,6 +58,8 @@ module cand_store
     logic [7:0]                   next_read_bin;
     logic [2:0]                   next_read_count;
     logic [2:0]                   next_read_count_q;
+    logic [15:0][2:0]             store_group_q;
+    logic [15:0][2:0]             next_read_group_q;
     logic [SLOTS-1:0]             slot_valid_q;
     logic [SLOTS-1:0][WORD_BITS-1:0] slot_word_q;
     logic [SLOTS-1:0]             parity_error;
@@ -65,13 +68,36 @@ module cand_store
 
     assign clear_all = store_clear || dp_reset;
 
+    // count lookups
+    // the bin of the coming store and the bin after the read bin are both
+    // known in the read cycle before the write cycle that needs their counts,
+    // so the read cycle takes the 16 counts of each one's group of bins into
+    // registers and the write cycle picks one of them. The one count that
+    // changes at the edge between is the read bin's, cleared by its read,
+    // and it is neither bin: a stored hit lies at least two bins ahead of
+    // the read bin. A store clear or datapath reset at that edge empties the
+    // groups with the array.
+    assign next_read_bin = read_bin + 8'd1;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            store_group_q <= '0;
+            next_read_group_q <= '0;
+        end else if (!phase) begin
+            for (int i = 0; i < 16; i++) begin
+                store_group_q[i] <= clear_all ? 3'd0 : count_q[{next_store_bin[7:4], 4'(i)}];
+                next_read_group_q[i] <= clear_all ? 3'd0 : count_q[{next_read_bin[7:4], 4'(i)}];
+            end
+        end
+    end
+
     // slot decision
     // a store takes its slot in its write cycle and is committed to the count
-    // array and the memory in the next write cycle, so the 256-way count read
-    // never drives a memory pin; a store to the bin still waiting for its
-    // commit sees that bin's new count
+    // array and the memory in the next write cycle, so no count read drives
+    // a memory pin; a store to the bin still waiting for its commit sees that
+    // bin's new count
     assign store_count = commit_q && commit_bin_q == store_bin
-        ? commit_slot_q + 3'd1 : count_q[store_bin];
+        ? commit_slot_q + 3'd1 : store_group_q[store_bin[3:0]];
     assign write_go = store_valid && !dp_reset && store_count != 3'(SLOTS);
     assign overflow = store_valid && !dp_reset && store_count == 3'(SLOTS);
 
@@ -95,9 +121,8 @@ module cand_store
     // the read bin only steps by one between store clears, so its count is
     // looked up in the write cycle before, with the commit of that cycle
     // forwarded, and the memory enables start from a register
-    assign next_read_bin = read_bin + 8'd1;
     assign next_read_count = phase && commit_q && commit_bin_q == next_read_bin
-        ? commit_slot_q + 3'd1 : count_q[next_read_bin];
+        ? commit_slot_q + 3'd1 : next_read_group_q[next_read_bin[3:0]];
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -232,6 +257,9 @@ module cand_store
 
             // stores come only in write cycles, and never into a datapath reset
             assert (!store_valid || (phase && !dp_reset));
+            // a store never meets the read bin, whose count changed after
+            // the groups were taken
+            assert (!store_valid || store_bin != read_bin);
 
             cnt_stored <= write_go;
             cnt_parity <= parity_count;

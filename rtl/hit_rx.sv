@@ -14,6 +14,7 @@ module hit_rx (
     input  logic [7:0][8:0] mask_addr,
     input  logic            store_clear,
 
+    output logic [7:0]      next_store_bin,
     output logic            store_valid,
     output logic [7:0]      store_bin,
     output logic [3:0]      store_fine,
@@ -174,6 +175,9 @@ module hit_rx (
             store_valid_q <= 1'b0;
         end
     end
+
+    // the bin that the next store takes, known a cycle ahead of it
+    assign next_store_bin = offset_bin_q;
 
     // a hit presented as the port closes is flushed, not stored
     assign store_valid = store_valid_q && port_enable;

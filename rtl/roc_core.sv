@@ -76,10 +76,12 @@ module roc_core
 
     // hits to the stores
     logic                         row_store_valid;
+    logic [7:0]                   row_next_store_bin;
     logic [7:0]                   row_store_bin;
     logic [3:0]                   row_store_fine;
     logic [8:0]                   row_store_addr;
     logic                         col_store_valid;
+    logic [7:0]                   col_next_store_bin;
     logic [7:0]                   col_store_bin;
     logic [3:0]                   col_store_fine;
     logic [8:0]                   col_store_addr;
@@ -264,6 +266,7 @@ module roc_core
         .mask_addr     (row_mask_addr),
         .store_clear   (store_clear),
         .store_valid   (row_store_valid),
+        .next_store_bin (row_next_store_bin),
         .store_bin     (row_store_bin),
         .store_fine    (row_store_fine),
         .store_addr    (row_store_addr),
@@ -290,6 +293,7 @@ module roc_core
         .mask_addr     (col_mask_addr),
         .store_clear   (store_clear),
         .store_valid   (col_store_valid),
+        .next_store_bin (col_next_store_bin),
         .store_bin     (col_store_bin),
         .store_fine    (col_store_fine),
         .store_addr    (col_store_addr),
@@ -310,6 +314,7 @@ module roc_core
         .dp_reset      (dp_reset),
         .parity_invert (row_parity_invert),
         .store_valid   (row_store_valid),
+        .next_store_bin (row_next_store_bin),
         .store_bin     (row_store_bin),
         .store_fine    (row_store_fine),
         .store_addr    (row_store_addr),
@@ -338,6 +343,7 @@ module roc_core
         .dp_reset      (dp_reset),
         .parity_invert (col_parity_invert),
         .store_valid   (col_store_valid),
+        .next_store_bin (col_next_store_bin),
         .store_bin     (col_store_bin),
         .store_fine    (col_store_fine),
         .store_addr    (col_store_addr),

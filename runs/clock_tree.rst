@@ -70,11 +70,31 @@ as above, obstruction mode off              3.68            1.00       2.81 to 2
 as above, inverter balanced                 2.99            0.30       2.81 to 2.95
 ==========================================  ==============  =========  ======================
 
-The last row is the tree that the flow builds. The trunk has six buffers
-over 2,091 um from (2330.0, 2329.8) to (1222.1, 1346.5). Its segment
-across the row-axis SRAMs keeps the default rule and the tree builder's
-own nets are built without its wider rule, because global routing could
-not fit double-spaced wires through the 20 um gaps between the SRAMs.
+The last row is the tree of the first clock tree run. The trunk has six
+buffers over 2,091 um from (2330.0, 2329.8) to (1222.1, 1346.5). On
+global-route parasitics its straight run across the row-axis SRAMs took
+a 2 mm detour, and the tree builder's branches across the rows did the
+same (global_route.rst). The trunk now runs south along the east edge
+and enters the channel at its east mouth, so it crosses no SRAM row; its
+segment past the north FIFO bank keeps the default rule, and the tree
+builder's own nets are built without its wider rule. With the band above
+the row-axis SRAMs kept free, the tree on the routed database of drt-2,
+with the flow's extracted parasitics, reads::
+
+  sinks 5986, of them 28 sram clock pins
+  earliest 2.435 ns at u_core.u_packer.entry_row_addr_q[109]$_DFFE_PN0P_/CLK
+  latest 2.889 ns at u_core.u_cand_col.cand_addr[22]$_DFF_PN0_/CLK
+  sram clock pins 2.542 to 2.688 ns
+  insertion 2.889 ns, limit 3.500
+  skew 0.454 ns, limit 0.600
+
+==================================  ==============  =========
+Same tree, parasitics from          Insertion (ns)  Skew (ns)
+==================================  ==============  =========
+placement                           3.11            0.44
+global route                        3.14            0.53
+extraction after detailed route     2.89            0.45
+==================================  ==============  =========
 
 Repair after the tree
 ---------------------

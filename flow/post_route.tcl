@@ -1,0 +1,108 @@
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $::env(ROC_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(ROC_FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef -corner slow $::env(ROC_SPEF)
+read_spef -corner fast $::env(ROC_SPEF)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# pins of every net before the edits
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
+    }
+    return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set before [$net getName] [net_pins $net]
+    }
+}
+
+remove_fillers
+source [file join [file dirname [info script]] routing_layers.tcl]
+global_route -start_incremental
+
+# output link out of this session
+# with both corners loaded the forwarded clock out_clk takes latency from
+# the wrong corner and the link ports read 2 ns short on setup and hold,
+# which no buffer can mend. Sign-off times them one corner at a time, and
+# the exception lives in this session alone.
+set_false_path -to [get_ports {out_data[*] out_valid out_frame}]
+
+# clk into clk_div2 out of hold repair in this session
+# the same mix gives the fast corner the slow latency up to the divider, and
+# clk into the link registers reads 1.5 ns short on hold, which stopped the
+# repair of every other endpoint. These paths meet hold at sign-off.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_div2]
+
+# repair on the routed parasitics
+# the slow corner's slew, capacitance and setup, then hold at both corners.
+# Fast-corner hold into the clk_div2 registers reads pessimistic with both
+# corners loaded, which costs a few hold buffers on paths with setup to
+# spare.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -match_cell_footprint
+
+# scan shift hold
+# the endpoints that a session of shift constraints found short get a
+# delay cell in front of them, beside their register
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set delays 0
+set pins [open $::env(ROC_PINS)]
+while {[gets $pins name] >= 0} {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    incr delays
+    set delay [odb::dbInst_create $block $delay_master post_route_delay_$delays]
+    $delay setLocation {*}[[$iterm getInst] getLocation]
+    $delay setPlacementStatus PLACED
+    [$delay findITerm A] connect [$iterm getNet]
+    set net [odb::dbNet_create $block post_route_delay_net_$delays]
+    [$delay findITerm X] connect $net
+    $iterm connect $net
+}
+close $pins
+utl::info FLW 71 "$delays shift hold endpoints got a delay cell"
+global_connect
+detailed_placement
+check_placement
+
+# wires of the nets whose pins changed or moved
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+utl::info FLW 72 "$rerouted nets to route again"
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/7_2_post_route_drc.rpt -droute_end_iter 64 -verbose 1
+# antennas of the routed changes
+# the fillers come out so that diodes find room, as in the flow's own stage
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/7_2_post_route_drc.rpt -droute_end_iter 64 -verbose 1
+    incr rounds
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+report_worst_slack -max
+report_worst_slack -min
+write_db $::env(ROC_ODB_OUT)
