@@ -28,8 +28,8 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 \
 # endpoints that repair leaves behind
 # repair_timing gives up on a few scan data pins (RSZ-0064), so each gets a
 # delay cell of its own in front of it, beside its register
+source [file join [file dirname [info script]] delay_cell.tcl]
 set block [ord::get_db_block]
-set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set leftover 0
 foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
     set iterm [sta::sta_to_db_pin [$path_end pin]]
@@ -37,13 +37,7 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_cou
         continue
     }
     incr leftover
-    set delay [odb::dbInst_create $block $delay_master hold_delay_$leftover]
-    $delay setLocation {*}[[$iterm getInst] getLocation]
-    $delay setPlacementStatus PLACED
-    [$delay findITerm A] connect [$iterm getNet]
-    set net [odb::dbNet_create $block hold_delay_net_$leftover]
-    [$delay findITerm X] connect $net
-    $iterm connect $net
+    roc_insert_delay_cell $block $iterm hold_delay_$leftover hold_delay_net_$leftover
 }
 if {$leftover} {
     global_connect

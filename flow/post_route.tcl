@@ -57,19 +57,12 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -matc
 # scan shift hold
 # the endpoints that a session of shift constraints found short get a
 # delay cell in front of them, beside their register
-set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+source [file join [file dirname [info script]] delay_cell.tcl]
 set delays 0
 set pins [open $::env(ROC_PINS)]
 while {[gets $pins name] >= 0} {
-    set iterm [sta::sta_to_db_pin [get_pins $name]]
     incr delays
-    set delay [odb::dbInst_create $block $delay_master post_route_delay_$delays]
-    $delay setLocation {*}[[$iterm getInst] getLocation]
-    $delay setPlacementStatus PLACED
-    [$delay findITerm A] connect [$iterm getNet]
-    set net [odb::dbNet_create $block post_route_delay_net_$delays]
-    [$delay findITerm X] connect $net
-    $iterm connect $net
+    roc_insert_delay_cell $block [sta::sta_to_db_pin [get_pins $name]] post_route_delay_$delays post_route_delay_net_$delays
 }
 close $pins
 utl::info FLW 71 "$delays shift hold endpoints got a delay cell"
