@@ -21,3 +21,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 } else {
     set_clock_latency -source 3.0 [get_clocks out_clk]
 }
+
+# transition bound for repair
+# the kit's slow-corner limit lets an x1 driver on a long net reach 2 ns of
+# slew and 1.6 ns of delay, and routed slews came out far above the global
+# route's estimate. The flow repairs every net to 1 ns, which sign-off's
+# own limits do not ask for. It is set once the tree is built, because the
+# placer's timing-driven rebuffering stopped on an assertion in the timer
+# with it (RequiredCmp::requiredsSave).
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_max_transition 1.0 [current_design]
+}
