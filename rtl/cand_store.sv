@@ -65,6 +65,8 @@ module cand_store
     logic [SLOTS-1:0]             parity_error;
     logic [2:0]                   parity_count;
     logic [2:0]                   valid_count;
+    logic [10:0]                  cleared_store_q;
+    logic [10:0]                  cleared_entry_q;
 
     assign clear_all = store_clear || dp_reset;
 
@@ -252,6 +254,8 @@ module cand_store
             cnt_stored <= 1'b0;
             cnt_parity <= 3'd0;
             cnt_cleared <= 11'd0;
+            cleared_store_q <= 11'd0;
+            cleared_entry_q <= 11'd0;
         end else begin
             cnt_overflow <= overflow;
 
@@ -263,8 +267,12 @@ module cand_store
 
             cnt_stored <= write_go;
             cnt_parity <= parity_count;
-            cnt_cleared <= (clear_all ? pending_q + 11'(commit_q) - 11'(read_count_q) : 11'd0)
-                + (dp_entry ? 11'(read_count_q) + 11'(valid_count) : 11'd0);
+
+            // the two terms are added a cycle later, which only delays the
+            // counter and keeps the parity check off the adder
+            cleared_store_q <= clear_all ? pending_q + 11'(commit_q) - 11'(read_count_q) : 11'd0;
+            cleared_entry_q <= dp_entry ? 11'(read_count_q) + 11'(valid_count) : 11'd0;
+            cnt_cleared <= cleared_store_q + cleared_entry_q;
         end
     end
 
