@@ -71,7 +71,8 @@
       "+test=ghosts",
       "+test=windows",
       "+test=overflow",
-      "+test=parity"
+      "+test=parity",
+      "+test=counters"
     ]
   },
   "spec": "doc/spec.rst",

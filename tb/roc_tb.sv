@@ -1778,6 +1778,89 @@ module roc_tb;
     finish_segment();
   endtask
 
+  // one hit per axis and hit clock cycle, sent whatever its age
+  task automatic send_refused_hits(int count);
+    for (int i = 0; i < count; i++) begin
+      port_queue[AXIS_ROW].push_back(make_hit(AXIS_ROW, 9'h0C3, 12'h000, 0, -(1 << 30), 1 << 30));
+      port_queue[AXIS_COLUMN].push_back(make_hit(AXIS_COLUMN, 9'h1C3, 12'h000, 0, -(1 << 30), 1 << 30));
+    end
+    wait_ports_idle();
+    wait_bins(20);
+  endtask
+
+  // The given number of hits beyond the sixth of their bin on each axis, one per hit clock cycle. A bin takes
+  // up to 112 hits, sent from 8 bins ahead to about 105 bins behind, so the latency must be 127 to keep every
+  // one inside the age limits. Row bins are three ahead of column bins, so that no pair forms.
+  task automatic send_overflowing_hits(int count);
+    int bin;
+    bin = env.bin_now($realtime) + 12;
+    while (count > 0) begin
+      int extra;
+      extra = count < 106 ? count : 106;
+      for (int slot = 0; slot < SLOTS + extra; slot++) begin
+        void'(offer(AXIS_COLUMN, bin, 4, 9'h100 + 9'(slot), -8, 110));
+        void'(offer(AXIS_ROW, bin + 3, 12, 9'(slot), -11, 107));
+      end
+      bin += SLOTS + extra + 2;
+      count -= extra;
+    end
+    wait_ports_idle();
+    wait_bins(20);
+  endtask
+
+  task automatic expect_counts(int counter, logic [15:0] expected);
+    logic [15:0] value;
+    realtime last_symbol;
+    for (int axis = 0; axis < 2; axis++) begin
+      read_register(8'((axis == AXIS_ROW ? REG_ROW_COUNTERS : REG_COLUMN_COUNTERS) + counter), value, last_symbol);
+      expect_value($sformatf("%s %s", axis == AXIS_ROW ? "row" : "column", axis_counter_name(counter)), value,
+                   expected);
+    end
+  endtask
+
+  // Each counter is read twice past 0xFFFF, one hit apart, because a wrong saturation value below 0xFFFF
+  // counts back up to it.
+  task automatic test_counters();
+    int axis_counters[2][AXIS_COUNTERS];
+    int core_counters[CORE_COUNTERS];
+
+    // REFUSED at both ports closed
+    write(REG_CONFIG, 16'h0000);
+    wait_bins(40);
+    send_refused_hits(16'hFFF0);
+    finish_segment();
+    expect_counts(COUNT_REFUSED, 16'hFFF0);
+    send_refused_hits(15);
+    expect_counts(COUNT_REFUSED, 16'hFFFF);
+    send_refused_hits(1);
+    expect_counts(COUNT_REFUSED, 16'hFFFF);
+    send_refused_hits(1);
+    expect_counts(COUNT_REFUSED, 16'hFFFF);
+    send_refused_hits(1000);
+    expect_counts(COUNT_REFUSED, 16'hFFFF);
+
+    // the saturated counts are the base of the next segment, which the model cannot reach
+    read_counters(axis_counters, core_counters);
+    env.checkpoint($realtime, axis_counters, core_counters);
+
+    // OVERFLOW at both ports open
+    write(REG_LATENCY, 16'd127);
+    write(REG_CONTROL, 16'h0001);
+    write(REG_CONFIG, 16'h0003);
+    wait_bins(40);
+    send_overflowing_hits(16'hFFF0);
+    finish_segment();
+    expect_counts(COUNT_OVERFLOW, 16'hFFF0);
+    send_overflowing_hits(15);
+    expect_counts(COUNT_OVERFLOW, 16'hFFFF);
+    send_overflowing_hits(1);
+    expect_counts(COUNT_OVERFLOW, 16'hFFFF);
+    send_overflowing_hits(1);
+    expect_counts(COUNT_OVERFLOW, 16'hFFFF);
+    send_overflowing_hits(1000);
+    expect_counts(COUNT_OVERFLOW, 16'hFFFF);
+  endtask
+
   initial begin
     rst_n = 1'b1;
     scan_en = 1'b0;
@@ -1825,6 +1908,7 @@ module roc_tb;
       "windows": test_windows();
       "overflow": test_overflow();
       "parity": test_parity();
+      "counters": test_counters();
       default: env.error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
