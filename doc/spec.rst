@@ -580,7 +580,15 @@ overflow  A seventh hit in a bin, the resolved-bin queue full and the FIFO
           full, with the position and count of every loss word.
 parity    Parity injection on each axis, the PARITY counters and the
           discarded candidates.
+counters  Saturation at 0xFFFF of REFUSED, with both ports disabled, and
+          then of OVERFLOW, with up to 112 hits per bin at latency 127.
+          Each is read at 0xFFF0 against the model, then at 0xFFFF, one
+          and two hits beyond it and after 1,000 more.
 ========  =================================================================
+
+The core counters share the saturating adder of the axis counters and are
+not driven to saturation. BAD_PACKETS, for example, would need 65,536
+packets of 800 ns, which is 52 ms of simulated time.
 
 A bench assertion checks the 11-edge bound of the resolution pipeline for
 every bin that meets its condition. The bench, its mutants and its coverage
@@ -609,7 +617,8 @@ floorplan and scan settings (CI)  the placed design keeps utilization, halos,
                                   pin sides, macro orientations, 16 chains and
                                   Metal1 to Metal5 for signals
 utilization                       at most 52%
-virus power                       virus power above workload power
+virus power                       virus power above workload power, in
+                                  total and in the core without the pads
 IR hot spots                      every spot has its drop recorded before and
                                   after, and is within 1.6% after
 clock tree                        clk insertion at most 3.5 ns from the pad,

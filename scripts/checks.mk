@@ -15,7 +15,7 @@ SCAN_ODB ?= $(RESULTS)/3_3_place_gp.odb
 POWER_ODB ?= $(RESULTS)/3_3_place_gp.odb
 POWER_SPEF ?=
 
-.PHONY: check-scan check-scan-cases check-reset-x check-reset-x-cases check-power check-power-cases
+.PHONY: check-scan check-scan-cases check-reset-x check-reset-x-cases power-activity check-power check-power-cases check-ir check-ir-cases
 
 # cell models for Verilator
 # standard cells and pads are written from their Liberty functions. The
@@ -94,7 +94,8 @@ check-reset-x-cases:
 POWER_ENV = ROC_ODB=$(POWER_ODB) ROC_SPEF=$(POWER_SPEF) ROC_SDC=constraints/func.sdc \
     ROC_SCOPE=virus_power_tb/bench/dut
 
-check-power: $(CHECKS)/cells.v
+# activity of both runs, which the check and its failing case share
+power-activity: $(CHECKS)/cells.v
 	mkdir -p $(CHECKS)/power/reports
 	ROC_ODB=$(POWER_ODB) ROC_NETLIST=$(CHECKS)/power/roc_chip.v $(OPENROAD) -no_init -exit scripts/sim_netlist.tcl \
 	    > $(CHECKS)/power/netlist.log 2>&1 || { tail -5 $(CHECKS)/power/netlist.log; exit 1; }
@@ -107,14 +108,16 @@ check-power: $(CHECKS)/cells.v
 	        +saif=$(CHECKS)/power/$$run.saif > $(CHECKS)/power/$$run.log 2>&1; \
 	    grep -q '^BENCH PASS' $(CHECKS)/power/$$run.log || { tail -20 $(CHECKS)/power/$$run.log; exit 1; }; \
 	done
+
+check-power: power-activity
 	$(POWER_ENV) ROC_REPORTS=$(CHECKS)/power/reports \
 	    ROC_SAIF_WORKLOAD=$(CHECKS)/power/workload.saif ROC_SAIF_VIRUS=$(CHECKS)/power/virus.saif \
 	    $(OPENROAD) -no_init -exit scripts/virus_power.tcl > $(CHECKS)/power/power.log 2>&1 || \
-	    { tail -20 $(CHECKS)/power/power.log; exit 1; }
+	    { grep '^virus_power:' $(CHECKS)/power/power.log || tail -20 $(CHECKS)/power/power.log; exit 1; }
 	grep '^virus_power:' $(CHECKS)/power/power.log
 
 # the same activity with the two runs swapped
-check-power-cases: check-power
+check-power-cases: power-activity
 	mkdir -p $(CHECKS)/cases/power
 	! $(POWER_ENV) ROC_REPORTS=$(CHECKS)/cases/power \
 	    ROC_SAIF_WORKLOAD=$(CHECKS)/power/virus.saif ROC_SAIF_VIRUS=$(CHECKS)/power/workload.saif \
@@ -122,3 +125,23 @@ check-power-cases: check-power
 	grep '^virus_power:' $(CHECKS)/cases/power/power_swapped.log
 	grep -q '^virus_power: FAIL virus draws' $(CHECKS)/cases/power/power_swapped.log
 	@echo "virus_power fails with the two runs swapped"
+
+# IR hot spots of each rail from sign-off's drop analysis
+IR_DIR ?= build/signoff/ir
+
+check-ir:
+	mkdir -p $(CHECKS)/ir
+	python3 scripts/ir_hotspots.py --ir $(IR_DIR) | tee $(CHECKS)/ir/hotspots.txt
+	grep -q '^ir_hotspots: PASS' $(CHECKS)/ir/hotspots.txt
+
+# a copy with one VDD pin 30 mV low and one VSS line cut short
+check-ir-cases:
+	rm -rf $(CHECKS)/cases/ir
+	mkdir -p $(CHECKS)/cases/ir
+	awk -F, -v OFS=, 'NR == 2 { $$6 = 1.17 } { print }' $(IR_DIR)/VDD.voltage.csv > $(CHECKS)/cases/ir/VDD.voltage.csv
+	awk 'NR == 3 { print "broken,VSS"; next } { print }' $(IR_DIR)/VSS.voltage.csv > $(CHECKS)/cases/ir/VSS.voltage.csv
+	! python3 scripts/ir_hotspots.py --ir $(CHECKS)/cases/ir > $(CHECKS)/cases/ir/hotspots.txt
+	cat $(CHECKS)/cases/ir/hotspots.txt
+	grep -q '^ir_hotspots: FAIL VDD: drop 2.500% is above 1.6%' $(CHECKS)/cases/ir/hotspots.txt
+	grep -q '^ir_hotspots: FAIL VSS: .*:3: 2 fields' $(CHECKS)/cases/ir/hotspots.txt
+	@echo "ir_hotspots fails the copy with a low VDD pin and a broken VSS line"

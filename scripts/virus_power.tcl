@@ -25,7 +25,7 @@ if {$::env(ROC_SPEF) ne ""} {
 }
 puts "virus_power: $basis"
 
-# total power of each run
+# power of each run, with and without the pads
 # a run that leaves more than 5% of the pins without activity is not used,
 # because their default activity would then weigh on the comparison
 set failures 0
@@ -42,10 +42,10 @@ foreach run {workload virus} {
     report_power -digits 5 > $report.rpt
     set total_line [exec grep {^Total } $report.rpt]
     set pad_line [exec grep {^Pad } $report.rpt]
-    set power($run) [expr {1000.0 * [lindex $total_line end-1]}]
-    set core($run) [expr {$power($run) - 1000.0 * [lindex $pad_line end-1]}]
+    set power(total,$run) [expr {1000.0 * [lindex $total_line end-1]}]
+    set power(core,$run) [expr {$power(total,$run) - 1000.0 * [lindex $pad_line end-1]}]
     puts [format "virus_power: %-8s %8.2f mW total, %8.2f mW without pads, %.1f%% of pins annotated" \
-        $run $power($run) $core($run) $coverage]
+        $run $power(total,$run) $power(core,$run) $coverage]
     if {$coverage < 95.0} {
         puts "virus_power: FAIL the $run run annotates only [format %.1f $coverage]% of the pins"
         incr failures
@@ -55,11 +55,19 @@ if {$failures} {
     exit 1
 }
 
-if {$power(virus) > $power(workload)} {
-    puts [format "virus_power: PASS virus draws %.2f mW more than the workload (%.1f%%)" \
-        [expr {$power(virus) - $power(workload)}] [expr {100.0 * ($power(virus) / $power(workload) - 1.0)}]]
-} else {
-    puts [format "virus_power: FAIL virus draws %.2f mW, not more than the workload's %.2f mW" \
-        $power(virus) $power(workload)]
+# the pads alone can carry the total, so the core is held to the same rule
+foreach {part scope} {total "" core " without pads"} {
+    set virus $power($part,virus)
+    set workload $power($part,workload)
+    if {$virus > $workload} {
+        puts [format "virus_power: PASS virus draws %.2f mW more than the workload%s (%.1f%%)" \
+            [expr {$virus - $workload}] $scope [expr {100.0 * ($virus / $workload - 1.0)}]]
+    } else {
+        puts [format "virus_power: FAIL virus draws %.2f mW%s, not more than the workload's %.2f mW" \
+            $virus $scope $workload]
+        incr failures
+    }
+}
+if {$failures} {
     exit 1
 }
