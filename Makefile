@@ -154,9 +154,10 @@ define seal_and_fill
 	cat $(2)/6_4_chip_fill.log
 endef
 
+# the flow's own stream of the routed chip; the seal ring and the chip fill
+# are added to the repaired variant's stream alone, which sign-off reads
 gds: route
 	$(ORFS) finish
-	$(call seal_and_fill,$(RESULTS),$(LOGS))
 
 # post-route repair
 # slew, capacitance, setup and hold are repaired once more on the flow's
@@ -192,9 +193,18 @@ early: place
 # the test command of continuous integration
 ci: bench check-reset-x check-reset-x-cases synth early check-place-cases check-floorplan check-scan-cases
 
-# the whole sign-off from a clean build
+# the whole sign-off from a clean build, then the project's own checks on
+# the final database. The command's verdict is kept, so that a failure of
+# either fails the target.
+FINAL = POWER_ODB=$(REPAIRED)/6_final.odb POWER_SPEF=$(REPAIRED)/6_final.spef SCAN_ODB=$(REPAIRED)/6_final.odb
+
 signoff: post-route
-	$(SIGNOFF) --out build/signoff
+	mkdir -p build
+	$(SIGNOFF) --out build/signoff > build/signoff.log 2>&1; echo $$? > build/signoff.status
+	tail -4 build/signoff.log
+	$(MAKE) $(FINAL) check-reset-x check-reset-x-cases check-clock-tree check-scan check-scan-cases \
+	    check-power check-power-cases check-ir check-ir-cases
+	test "$$(cat build/signoff.status)" = 0
 
 # the project's own checks
 include scripts/checks.mk

@@ -51,7 +51,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_div2]
 # corners loaded, which costs a few hold buffers on paths with setup to
 # spare.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint
+
+# sign-off times setup at the maximum RC, 1.12 times the nominal extraction
+# that this session reads, and found paths 0.3 to 0.45 ns short that this
+# repair had left at 0.1 ns, so setup gets a margin of 0.4 ns here
+repair_timing -setup -setup_margin 0.4 -repair_tns 100 -match_cell_footprint
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -match_cell_footprint
 
 # scan shift hold
@@ -66,6 +70,7 @@ while {[gets $pins name] >= 0} {
 }
 close $pins
 utl::info FLW 71 "$delays shift hold endpoints got a delay cell"
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
 global_connect
 detailed_placement
 check_placement
@@ -87,9 +92,10 @@ global_route -end_incremental
 
 detailed_route -output_drc $::env(REPORTS_DIR)/7_2_post_route_drc.rpt -droute_end_iter 64 -verbose 1
 # antennas of the routed changes
-# the fillers come out so that diodes find room, as in the flow's own stage
+# the fillers come out so that diodes find room, as in the flow's own stage.
+# Three rounds left one net of 4 over the limit, so up to six are allowed.
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
+while {[check_antennas] && $rounds < 6} {
     repair_antennas
     detailed_route -output_drc $::env(REPORTS_DIR)/7_2_post_route_drc.rpt -droute_end_iter 64 -verbose 1
     incr rounds
