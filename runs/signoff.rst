@@ -1,0 +1,83 @@
+Sign-off runs
+=============
+
+Each run is the sign-off command on the whole chip, in modes func, shift
+and bist at the slow, typical and fast corners, with the parasitics that
+it extracts from the routed database itself.
+
+signoff-1 (RTL of f2229f5, flow's routed database)
+--------------------------------------------------
+
+The first whole run read the flow's own routed database and GDS, before
+any repair on extracted parasitics. Every check of function, logic,
+placement, the grid, routing, antennas, power and IR passed. The timing
+checks did not::
+
+  slack       setup func slow_1p08V_125C -1.5875 ns, 243 endpoints
+              recovery func slow_1p08V_125C -0.265 ns
+              hold func fast_1p32V_m40C -0.025 ns, shift hold down to -0.127 ns
+  electrical  slew 43 pins, worst 3.22 ns against a limit of 2.507 ns
+              capacitance 8 pins
+
+The DRC and LVS decks had not finished when the session that ran them
+stopped, so neither has a result from this run.
+
+Three causes were found in the reports.
+
+* Setup. The deepest paths ran from the candidate stores' count table
+  through the count select to the store decision. The RTL now takes each
+  bin's group of 16 counts into a register one cycle ahead, in the read
+  cycle before the write cycle that uses it.
+* Recovery. The core reset left its synchronizer on chains of about a
+  dozen sg13g2_buf_1 that repair had built for fanout alone. The tree
+  stage now sizes every buffer of a reset tree to sg13g2_buf_8 before its
+  timing repair.
+* Slew, capacitance and the remaining setup. Long nets on x1 drivers
+  reached 2 ns of slew inside the kit's slow-corner limit, which repair
+  accepts, and cost up to 1.6 ns of delay. The flow now bounds
+  transitions at 1 ns once the tree is built, and repairs slew,
+  capacitance, setup and hold once more on the flow's extracted
+  parasitics after routing, with the changed nets routed again.
+
+A partial run (slack, electrical and parasitics only) on the database of
+that post-route repair, still on the RTL of f2229f5, gave -1.0844 ns of
+setup on 48 endpoints, -0.18 ns of recovery and no hold miss, and still
+broke the capacitance limit on the SRAMs' data outputs (70 fF against
+64 fF). Its slew misses were on SRAM inputs at the typical corner.
+
+signoff-2 (commit 86aaeb7, RTL of 933df07, partial)
+---------------------------------------------------
+
+The flow ran from synthesis to the post-route repair in one pass on eight
+threads: placement 4 minutes, the tree and its hold sessions 2, global
+route 5 with no overflow, detailed route 34 (23,859 violations in the
+first round, none after the seventh), post-route repair and the new
+routing of 1,509 nets 20. Every check but bench, coverage, mutants, DRC
+and LVS was run on its database, with the working tree's bench left out
+because it was being changed. Function, logic, placement, the grid,
+routing, power, IR, clocks and the SDC passed, and three checks failed::
+
+  antenna     net21661 on Metal2 at post_route_delay_110/A (ratio 273.12, at most 200.00)
+  electrical  slew/func/slow_1p08V_125C: 37 pins over; worst
+              u_core.u_cand_col.g_slot[3].u_sram.u_macro/A_DIN[11] 2.393 ns (at most 0.5952)
+  slack       setup/func/slow_1p08V_125C: -0.34585 ns, u_core.u_cand_row.read_count_q[1]
+              to u_core.u_cand_row.cnt_cleared[2]; 18 of 14266 endpoints miss, by 2.988 ns in all
+
+The run's static drop at the virus load was 0.659% on VDD (7.91 mV) and
+0.504% on VSS, and hold, recovery and removal were met in every mode.
+
+* Antenna. The post-route stage's antenna loop stopped after three rounds
+  with one net of four left over the limit. It now runs up to six.
+* Slew. 33 of the 37 pins were SRAM inputs driven by the delay cells that
+  the post-route stage puts in front of short scan-shift hold endpoints.
+  Each cell was placed at its instance's origin, which for an SRAM lies
+  up to 700 um from the pin, so a dlygate4sd3_1 drove 0.28 pF. The cell
+  now goes to the pin itself, and slew and capacitance are repaired again
+  after the cells are in.
+* Setup. The cleared-hit counter of the row store added the stores'
+  pending count and the parity-checked valid count in one 11-bit adder
+  after the parity tree (26 levels). The RTL now registers the two terms
+  and adds them a cycle later. The other misses, from u_cfg.phase into the
+  resolver's column addresses (-0.206 ns), had been repaired to +0.11 ns
+  on the flow's nominal extraction, and sign-off's maximum RC is 1.12
+  times that. The post-route repair now keeps a setup margin of 0.4 ns.
