@@ -4,13 +4,24 @@
 read_db $::env(ROC_ODB)
 set block [ord::get_db_block]
 
+# on a routed database the link may pass buffers and hold delay cells
 proc scan_data_on {net} {
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-            return $iterm
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                return $iterm
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isInputSignal] && [string match {sg13g2_[bd][ul][fy]*} $master]} {
+                lappend nets [[[$iterm getInst] findITerm X] getNet]
+            }
         }
     }
-    utl::error FLW 90 "no scan data pin on [$net getName]"
+    utl::error FLW 90 "no scan data pin behind [$net getName]"
 }
 
 # the scan data pin of the flop at a position in a chain, counted from 1
