@@ -638,3 +638,12 @@ virus power                                    above the workload       virus po
 scan shift, reset state                        every chain, no unknown  scan and four-state scripts
 memory BIST on the final netlist               pass on all 14 SRAMs     bist run on the netlist
 =============================================  =======================  ===========================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit afde3e9, the last change that the scan, the
+clock tree, routing and sign-off called for (the cleared-hit counter of
+the candidate stores, which sign-off found 0.35 ns short). From then on
+an RTL change must cite a sign-off or flow report, a review finding or a
+failing test. The bench, coverage and mutants run in CI on every change.
