@@ -118,3 +118,20 @@ scan shift, fast corner                 -0.10         27
 Setup at the slow corner after the tree is -0.220 ns at one endpoint,
 u_core.u_packer.fifo_wdata[0], the packer path that is next to be fixed
 in the RTL.
+
+Routed tree (run flow-3)
+------------------------
+
+On the routed database of the frozen RTL, with the flow's extracted
+parasitics, the clock tree script reads::
+
+  sinks 6208, of them 28 sram clock pins
+  earliest 2.407 ns at u_core.u_ghost.wait_hit_q[32]$_DFFE_PN0P_/CLK
+  latest 2.782 ns at u_core.u_cand_row.store_group_q[13]$_DFFE_PN0N_/CLK
+  sram clock pins 2.506 to 2.672 ns
+  insertion 2.782 ns, limit 3.500
+  skew 0.375 ns, limit 0.600
+
+The same script estimated 3.055 ns and 0.308 ns from the global route of
+the previous RTL. It fails, as it must, when the insertion limit is set to
+1.0 ns.

@@ -44,3 +44,32 @@ The first antenna round inserted 44 diodes, the second 5, and the last
 check found no net or pin violation. The router's own check ends at zero
 violations, and the run took 47 minutes. Utilization after routing is 33%
 of the core, SRAMs included.
+
+drt-3 (RTL of afde3e9, run flow-3)
+----------------------------------
+
+The frozen RTL, on eight threads with the same settings, routed in 29
+minutes::
+
+  [INFO DRT-0199]   Number of violations = 24032.
+  [INFO DRT-0199]   Number of violations = 10338.
+  [INFO DRT-0199]   Number of violations = 9924.
+  [INFO DRT-0199]   Number of violations = 208.
+  [INFO DRT-0199]   Number of violations = 11.
+  [INFO DRT-0199]   Number of violations = 11.
+  [INFO DRT-0199]   Number of violations = 0.
+
+Antenna repair inserted 29 diodes and then 1, and the last check found no
+net over the limit. The post-route stage then repaired slew, setup (with
+a 0.4 ns margin) and hold on the flow's extraction, put 160 delay cells in
+front of scan-shift hold endpoints, routed 1,228 nets again and ran its
+own antenna rounds, all in 20 minutes. The seal ring, the kit's metal fill
+and the project's chip fill took another 20 minutes::
+
+  Activ 37.8% of the chip
+  GatPoly 17.3% of the chip
+  layer 8 44.0% of the chip
+  layer 10 43.2% of the chip
+  layer 30 49.8% of the chip
+  layer 50 52.4% of the chip
+  layer 67 51.8% of the chip

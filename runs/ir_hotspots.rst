@@ -1,0 +1,40 @@
+IR hot spots
+============
+
+Sign-off's static analysis feeds each core rail over its five supply pads
+on TopMetal2 and loads it with the virus run's power at the typical
+corner (1.20 V). The project's script reads the pin voltages of each rail
+from sign-off's ir folder, leaves out filler cells, and gives the worst
+pins in tiles of 100 um. The limit at the virus load is 1.6% of the
+supply (2% at 1.25 times that load).
+
+Before: run signoff-3 (RTL of afde3e9)
+--------------------------------------
+
+The whole chip drew 111.6 mW in the virus run, 21.8 mW of it in the pads.
+
+=====  ===========  =========  ==================  ===========================
+Rail   Worst (mV)   Worst (%)  Tile centre (um)    Worst pin in the tile
+=====  ===========  =========  ==================  ===========================
+VDD    7.58         0.631      1650, 1150          clkload108
+VDD    7.52         0.627      1250, 750           clkbuf_5_4_0_clk_trunk_6_regs
+VDD    7.50         0.625      1550, 1150          _79656_
+VDD    7.49         0.624      1750, 1150          place22254
+VDD    7.47         0.623      1350, 750           place19232
+VSS    5.92         0.493      1450, 1150          clkbuf_8_104__f_clk_trunk_6_regs
+VSS    5.86         0.488      1350, 1150          clkload87
+VSS    5.81         0.484      1550, 1250          clkbuf_5_18_0_clk_trunk_6_regs
+VSS    5.79         0.483      1650, 1350          clkbuf_leaf_549_clk_trunk_6_regs
+VSS    5.79         0.483      1550, 1350          _94311_
+=====  ===========  =========  ==================  ===========================
+
+Every spot lies in the channel between the SRAM rows and the east end of
+the cluster, the part of the core farthest from the supply pads, and
+clock buffers of the core tree mark most of them. Both rails are within
+the limit with a margin of more than half, so no change was made and
+there is no 'after' figure yet.
+
+The virus run draws less than the sustained workload in the core without
+the pads (90.37 against 90.86 mW on the same final database), so these
+drops are not yet at the heaviest core load that the chip can see. The
+run is listed as a miss in the README.
