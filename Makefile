@@ -12,7 +12,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 SLOW_LIBS = $(shell $(ORFS) -s print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')
 MODES = func shift bist
 
-.PHONY: ci bench early signoff synth floorplan place check-place check-place-cases check-floorplan cts check-clock-tree grt route gds post-route
+.PHONY: ci bench early signoff synth floorplan place check-place check-place-cases check-floorplan cts check-clock-tree grt route gds post-route eco
 
 # cell count, with and without the buffers that synthesis leaves and the
 # floorplan stage removes
@@ -104,7 +104,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/4_1_cts.odb
 # clock insertion and skew against the specification's limits, on the
 # routed database with its extracted parasitics, and once with the
 # insertion limit set below the measured figure, which must fail
-ROUTED = ROC_ODB=$(REPAIRED)/6_final.odb ROC_SPEF=$(REPAIRED)/6_final.spef
+ROUTED = ROC_ODB=$(ECO)/6_final.odb ROC_SPEF=$(ECO)/6_final.spef
 
 check-clock-tree:
 	$(ROUTED) $(CLOCK_TREE_CHECK)
@@ -155,7 +155,7 @@ define seal_and_fill
 endef
 
 # the flow's own stream of the routed chip; the seal ring and the chip fill
-# are added to the repaired variant's stream alone, which sign-off reads
+# are added to the final variant's stream alone, which sign-off reads
 gds: route
 	$(ORFS) finish
 
@@ -163,7 +163,7 @@ gds: route
 # slew, capacitance, setup and hold are repaired once more on the flow's
 # extracted parasitics, with scan shift hold from a session of its own, and
 # the changed nets are routed again. The result is the final report and
-# stream of a flow variant of its own, which sign-off reads.
+# stream of a flow variant of its own, which the ECO below starts from.
 REPAIRED_VARIANT = post_route
 REPAIRED = $(BUILD)/results/ihp-sg13g2/roc_chip/$(REPAIRED_VARIANT)
 REPAIRED_LOGS = $(BUILD)/logs/ihp-sg13g2/roc_chip/$(REPAIRED_VARIANT)
@@ -179,7 +179,26 @@ post-route: gds
 	cp $(RESULTS)/6_final.sdc $(REPAIRED)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(REPAIRED)/6_final.sdc
 	$(ORFS_REPAIRED) do-6_report do-gds
-	$(call seal_and_fill,$(REPAIRED),$(REPAIRED_LOGS))
+
+# sram input drivers
+# the buffers that leave an sram input over its slew limit on the extracted
+# wires are swapped for the 8x size, with every other cell held, and their
+# nets are routed again. The result is the variant that sign-off reads,
+# with the seal ring and the chip fill.
+ECO_VARIANT = eco
+ECO = $(BUILD)/results/ihp-sg13g2/roc_chip/$(ECO_VARIANT)
+ECO_LOGS = $(BUILD)/logs/ihp-sg13g2/roc_chip/$(ECO_VARIANT)
+ORFS_ECO = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    WORK_HOME=$(BUILD) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
+
+eco: post-route
+	mkdir -p $(ECO) $(ECO_LOGS)
+	ROC_ODB=$(REPAIRED)/6_final.odb ROC_SPEF=$(REPAIRED)/6_final.spef ROC_ODB_OUT=$(ECO)/6_1_fill.odb \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=8_1_eco
+	cp $(REPAIRED)/6_final.sdc $(ECO)/6_1_fill.sdc
+	cp $(REPAIRED)/6_final.sdc $(ECO)/6_final.sdc
+	$(ORFS_ECO) do-6_report do-gds
+	$(call seal_and_fill,$(ECO),$(ECO_LOGS))
 
 # sign-off command, by group
 SIGNOFF = signoff run signoff/roc_chip.toml
@@ -196,9 +215,9 @@ ci: bench check-reset-x check-reset-x-cases synth early check-place-cases check-
 # the whole sign-off from a clean build, then the project's own checks on
 # the final database. The command's verdict is kept, so that a failure of
 # either fails the target.
-FINAL = POWER_ODB=$(REPAIRED)/6_final.odb POWER_SPEF=$(REPAIRED)/6_final.spef SCAN_ODB=$(REPAIRED)/6_final.odb
+FINAL = POWER_ODB=$(ECO)/6_final.odb POWER_SPEF=$(ECO)/6_final.spef SCAN_ODB=$(ECO)/6_final.odb
 
-signoff: post-route
+signoff: eco
 	mkdir -p build
 	$(SIGNOFF) --out build/signoff > build/signoff.log 2>&1; echo $$? > build/signoff.status
 	tail -4 build/signoff.log

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/roc_chip/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/roc_chip/post_route/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/roc_chip/post_route/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/roc_chip/eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/roc_chip/eco/6_final.gds"
 
 # pads need their own Liberty at every corner
 [[corner]]

@@ -1,0 +1,88 @@
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty $lib
+}
+read_db $::env(ROC_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(ROC_FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(ROC_SPEF)
+set block [ord::get_db_block]
+
+# slow sram inputs
+# the post-route repair left long nets into sram pins over the macros'
+# slew limit on the extracted wires. Their drivers are buffers, which are
+# swapped for the 8x size. The bound keeps 20% below the inputs' slow
+# corner limit of 0.595 ns, for the maximum RC of sign-off.
+set bound [expr {0.8 * 0.5952}]
+set strong [[ord::get_db] findMaster sg13g2_buf_8]
+set swapped {}
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[get_property $pin slew_max] <= $bound} {
+            continue
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set driver_inst [$driver getInst]
+        if {[string match {sg13g2_buf_[124]} [[$driver_inst getMaster] getName]]
+            && [lsearch -exact $swapped $driver_inst] < 0} {
+            utl::info FLW 80 "[[$driver_inst getMaster] getName] [$driver_inst getName] drives [$inst getName]/[[$iterm getMTerm] getName] at [format %.3f [get_property $pin slew_max]] ns"
+            lappend swapped $driver_inst
+        }
+    }
+}
+
+# the swap, with every other cell held in place
+remove_fillers
+source [file join [file dirname [info script]] routing_layers.tcl]
+global_route -start_incremental
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $swapped $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+foreach inst $swapped {
+    $inst swapMaster $strong
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+utl::info FLW 81 "[llength $swapped] sram input drivers took the 8x size"
+
+# wires of the swapped cells' nets
+set rerouted 0
+foreach inst $swapped {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+}
+utl::info FLW 82 "$rerouted nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/8_1_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+set rounds 0
+while {[check_antennas] && $rounds < 6} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/8_1_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    incr rounds
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(ROC_ODB_OUT)
