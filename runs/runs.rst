@@ -23,6 +23,14 @@ ci-2       1038fe8   global placement    -0.653     -1.0       \-      \-       
 cts-1      2fb704e   clock tree          -0.220     \-         -0.15   \-        \-     \-               clock_tree.rst
 grt-1      2fb704e   global route        \-         \-         \-      520       \-     \-               global_route.rst
 grt-2      2fb704e   global route        -1.94      \-         \-      0         \-     \-               global_route.rst
+place-6    afde3e9   global placement    -0.621     -12.5      \-      \-        \-     \-               runs.rst
+grt-4      afde3e9   global route        \-         \-         0.08    0         \-     \-               runs.rst
+drt-3      afde3e9   detailed route      \-         \-         \-      \-        0      \-               detailed_route.rst
+signoff-1  f2229f5   whole sign-off      -1.588     \-         -0.127  \-        \-     \-               signoff.rst
+signoff-2  933df07   sign-off, partial   -0.346     -2.99      0.008   \-        \-     \-               signoff.rst
+signoff-3  afde3e9   whole sign-off      -0.004     -0.004     0.116   \-        fail   34.3% util.      signoff.rst
+signoff-e  afde3e9   partial, after ECO  -0.007     -0.007     \-      \-        \-     \-               signoff.rst
+signoff-4  afde3e9   whole, after ECO    -0.007     -0.007     0.117   \-        \-     34.3% util.      signoff.rst
 =========  ========  ==================  =========  =========  ======  ========  =====  ===============  =====================
 
 (a) A trial global route of the place-1 netlist, not of place-2.
@@ -32,3 +40,12 @@ clock_tree.rst gives each session. The scan shift, four-state reset and
 virus power checks of the project were run on the place-2 database (scan,
 and power as run power-1) and on the RTL of f2229f5 (reset); their results are in the
 README's table.
+
+Runs place-6 to signoff-3 form one pass of the flow, flow-3, from
+synthesis of the frozen RTL to the sealed and filled GDS, on eight threads
+in 80 minutes. At grt-4 the stage's own setup repair ended with every
+endpoint above its 0.1 ns margin, and the hold column gives the fast
+corner's worst hold after its session. The signoff rows give the command's
+worst setup and hold over every mode and corner, and the TNS column the
+setup misses summed over the worst mode.
+

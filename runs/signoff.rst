@@ -81,3 +81,93 @@ The run's static drop at the virus load was 0.659% on VDD (7.91 mV) and
   resolver's column addresses (-0.206 ns), had been repaired to +0.11 ns
   on the flow's nominal extraction, and sign-off's maximum RC is 1.12
   times that. The post-route repair now keeps a setup margin of 0.4 ns.
+
+signoff-3 (RTL of afde3e9, run flow-3, the post-route database)
+-----------------------------------------------------------------
+
+The first whole run on the frozen RTL, in every mode at every corner,
+read the routed, sealed and filled chip of flow-3 before the ECO stage.
+Bench, coverage, mutants, the netlist simulations (BIST included, from
+three random starts and from all ones), equivalence, crossings, placement,
+the grid, routing, antennas, power, IR, clocks and the SDC passed.
+Setup missed on one endpoint and slew on 18 SRAM input pins::
+
+  slack       setup/func/slow_1p08V_125C: -0.00442 ns, u_core.u_cfg.read_bin[4]
+              to u_core.u_cand_col.next_read_group_q[7]; 1 of 14326 endpoints miss
+  electrical  slew/func/slow_1p08V_125C: 18 pins over; worst
+              u_core.u_cand_row.g_slot[2].u_sram.u_macro/A_BIST_ADDR[0] 1.265 ns (at most 0.5952)
+
+The DRC decks of this run were read from their own report databases
+while two of them (the NWell and latch-up rules) were still running after
+90 minutes. The front-end, well and density-of-Activ decks found nothing.
+The back-end deck and the density deck found errors::
+
+  metal5_filler_Offgrid  30,480   metal4_filler_Offgrid  29,804
+  metal3_filler_Offgrid  26,060   metal1_filler_Offgrid   9,312
+  Pad.fR_M2 665, Pad.fR_TM2 142, Pad.fR_M3 100, Pad.fR_M4 100
+  M2Fil.h  Metal2 23.871 to 24.741% in windows (400,800)-(1200,1600),
+           (800,800)-(1600,1600) and (1200,800)-(2000,1600), limit 25%
+
+The off-grid shapes are the chip fill's metal squares, which the fill
+script places on a grid of their own in every gap, so their origins fall
+off the 5 nm drawing grid. Pad.fR is the recommended minimum exit length
+of 7 um of a pad's connection on each metal. The Metal2 windows lie over
+the channel and the east end of the SRAM cluster, where the kit's fill
+and the chip fill left Metal2 just under the minimum. None of these is
+mended yet, and none is listed in signoff/pending.
+
+===================================  ==========  ==========
+Figure                               signoff-2   signoff-3
+===================================  ==========  ==========
+worst setup, slow corner (ns)        -0.346      -0.004
+setup endpoints missed (func)        18          1
+worst hold (ns)                      +0.008      +0.116
+slew pins over, slow corner          37          18
+antenna nets over                    1           0
+IR drop VDD, VSS (%)                 0.66, 0.50  0.63, 0.49
+total power at the virus load (mW)   112.8       111.6
+===================================  ==========  ==========
+
+The 18 slews sit on long nets from sg13g2_buf_1 to buf_4 drivers across
+the SRAM rows. The flow's own final extraction reads them over as well
+(1.13 ns on the worst), so the post-route repair_design left them, either
+because it sizes on estimated wires or because the nets were routed again
+after it. The ECO stage swaps such drivers for sg13g2_buf_8 on the routed
+database and routes their nets again.
+
+signoff-eco and signoff-4 (RTL of afde3e9, the ECO database)
+-------------------------------------------------------------
+
+The ECO stage read the post-route database with the flow's extraction
+and swapped every buffer that left an SRAM input above 80% of its
+0.595 ns limit::
+
+  [INFO FLW-0080] sg13g2_buf_1 wire24834 drives u_core.u_cand_col.g_slot\[2\].u_sram.u_macro/A_ADDR[1] at 1.129 ns
+  [INFO FLW-0080] sg13g2_buf_1 wire24841 drives u_core.u_cand_row.g_slot\[2\].u_sram.u_macro/A_BIST_ADDR[0] at 1.146 ns
+  [INFO FLW-0081] 17 sram input drivers took the 8x size
+  [INFO FLW-0082] 33 nets to route again
+
+Detailed routing of the 33 nets ended at zero violations, and one antenna
+round (5 diodes) left no net over the limit. A partial sign-off of the
+database (signoff-eco: placement, routing, antenna, parasitics, slack,
+electrical, clocks, IR and power) passed electrical in all 28 items. Setup
+still misses on the same endpoint, now by 7 ps::
+
+  setup/func/slow_1p08V_125C: -0.007407 ns, u_core.u_cfg.read_bin[4]
+  to u_core.u_cand_col.next_read_group_q[7]; 1 of 14326 endpoints miss
+
+The path leaves the register file under the north pads, forms the next
+read bin (an increment of read_bin), selects the group of 16 counts and
+then crosses the core through five wire buffers to the column store's
+group register south of the lower SRAM row. Registering the next read bin
+beside the column store would end it, an RTL change that this report
+would justify; it is not made yet.
+
+The whole run on the ECO database, signoff-4, passed every check but
+two. Electrical now passes in all 28 items, LVS passes (20 items, in 23
+minutes), and the static drop is 0.631% on VDD and 0.493% on VSS at the
+virus load of 111.6 mW. Setup misses by 7 ps on the one endpoint above,
+in func and bist, and stands in signoff/pending.
+
+Its DRC decks read the same fill and pad rings, and had not ended at the
+time of this record.
