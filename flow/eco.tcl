@@ -74,15 +74,6 @@ foreach inst $swapped {
     }
 }
 utl::info FLW 82 "$rerouted nets to route again"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/8_1_eco_drc.rpt -droute_end_iter 64 -verbose 1
-
-set rounds 0
-while {[check_antennas] && $rounds < 6} {
-    repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/8_1_eco_drc.rpt -droute_end_iter 64 -verbose 1
-    incr rounds
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
+source [file join [file dirname [info script]] route_changes.tcl]
+roc_route_changes $::env(REPORTS_DIR)/8_1_eco_drc.rpt
 write_db $::env(ROC_ODB_OUT)

@@ -88,20 +88,8 @@ foreach net [$block getNets] {
     }
 }
 utl::info FLW 72 "$rerouted nets to route again"
-global_route -end_incremental
-
-detailed_route -output_drc $::env(REPORTS_DIR)/7_2_post_route_drc.rpt -droute_end_iter 64 -verbose 1
-# antennas of the routed changes
-# the fillers come out so that diodes find room, as in the flow's own stage.
-# Three rounds left one net of 4 over the limit, so up to six are allowed.
-set rounds 0
-while {[check_antennas] && $rounds < 6} {
-    repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/7_2_post_route_drc.rpt -droute_end_iter 64 -verbose 1
-    incr rounds
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
+source [file join [file dirname [info script]] route_changes.tcl]
+roc_route_changes $::env(REPORTS_DIR)/7_2_post_route_drc.rpt
 report_worst_slack -max
 report_worst_slack -min
 write_db $::env(ROC_ODB_OUT)
