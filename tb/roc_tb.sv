@@ -1818,8 +1818,26 @@ module roc_tb;
     end
   endtask
 
+  task automatic send_counted_hits(int counter, int count);
+    if (counter == COUNT_REFUSED)
+      send_refused_hits(count);
+    else
+      send_overflowing_hits(count);
+  endtask
+
   // Each counter is read twice past 0xFFFF, one hit apart, because a wrong saturation value below 0xFFFF
   // counts back up to it.
+  task automatic saturate_counter(int counter);
+    int steps[4] = '{15, 1, 1, 1000};
+    send_counted_hits(counter, 16'hFFF0);
+    finish_segment();
+    expect_counts(counter, 16'hFFF0);
+    foreach (steps[i]) begin
+      send_counted_hits(counter, steps[i]);
+      expect_counts(counter, 16'hFFFF);
+    end
+  endtask
+
   task automatic test_counters();
     int axis_counters[2][AXIS_COUNTERS];
     int core_counters[CORE_COUNTERS];
@@ -1827,17 +1845,7 @@ module roc_tb;
     // REFUSED at both ports closed
     write(REG_CONFIG, 16'h0000);
     wait_bins(40);
-    send_refused_hits(16'hFFF0);
-    finish_segment();
-    expect_counts(COUNT_REFUSED, 16'hFFF0);
-    send_refused_hits(15);
-    expect_counts(COUNT_REFUSED, 16'hFFFF);
-    send_refused_hits(1);
-    expect_counts(COUNT_REFUSED, 16'hFFFF);
-    send_refused_hits(1);
-    expect_counts(COUNT_REFUSED, 16'hFFFF);
-    send_refused_hits(1000);
-    expect_counts(COUNT_REFUSED, 16'hFFFF);
+    saturate_counter(COUNT_REFUSED);
 
     // the saturated counts are the base of the next segment, which the model cannot reach
     read_counters(axis_counters, core_counters);
@@ -1848,17 +1856,7 @@ module roc_tb;
     write(REG_CONTROL, 16'h0001);
     write(REG_CONFIG, 16'h0003);
     wait_bins(40);
-    send_overflowing_hits(16'hFFF0);
-    finish_segment();
-    expect_counts(COUNT_OVERFLOW, 16'hFFF0);
-    send_overflowing_hits(15);
-    expect_counts(COUNT_OVERFLOW, 16'hFFFF);
-    send_overflowing_hits(1);
-    expect_counts(COUNT_OVERFLOW, 16'hFFFF);
-    send_overflowing_hits(1);
-    expect_counts(COUNT_OVERFLOW, 16'hFFFF);
-    send_overflowing_hits(1000);
-    expect_counts(COUNT_OVERFLOW, 16'hFFFF);
+    saturate_counter(COUNT_OVERFLOW);
   endtask
 
   initial begin
