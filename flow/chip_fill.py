@@ -71,19 +71,56 @@ top.fill_region(free, fill_cell("roc_fill_gatpoly", GATPOLY[0], 5.0, 2.0),
 
 # metal fill between the wires
 # the kit's metal fill keeps 1 um from wires and leaves the core's 800 um
-# windows at 16 to 21% against the minimum of 25%, so squares of 2.0 um and
-# then of 1.0 um go into what it left, 0.5 um from any metal of the layer,
-# above the kit's rule of 0.42 um. Each gap gets its own grid, because the
-# gaps between the cells' rails are too narrow for one grid to serve all.
+# windows at 16 to 21% against the minimum of 25%, so squares and then
+# smaller squares go into what it left, kept from any metal of the layer by
+# more than the kit's rule of 0.42 um. Each gap gets its own grid, because
+# the gaps between the cells' rails are too narrow for one grid to serve
+# all. Metal2, the layer of the cells' vertical pin wires, came out at 23.9
+# to 24.7% in three windows of the core with squares of 2.0 and 1.0 um
+# 0.5 um from metal (run signoff-3, rule M2Fil.h), so its squares are larger
+# and closer: 3.0 and 1.0 um, 0.45 um from metal and from each other.
+PATTERNS = {metal: ((2.0, 0.5), (1.0, 0.5), 0.5) for metal in METALS}
+PATTERNS[10] = ((3.0, 0.45), (1.0, 0.45), 0.45)
+GRID = 5  # drawing grid in database units (5 nm)
+
+fill_cells = set()
 for metal in METALS:
-    space = frame - drawn(metal).sized(microns(0.5))
+    (large, large_space), (small, small_space), keep_out = PATTERNS[metal]
+    space = frame - drawn(metal).sized(microns(keep_out))
     remaining = pya.Region()
     unfilled = pya.Region()
-    top.fill_region(space, fill_cell("roc_fill_m%d_large" % metal, metal, 2.0, 2.0),
-                    pya.Box(0, 0, microns(2.5), microns(2.5)), None, remaining,
-                    pya.Vector(microns(0.5), microns(0.5)), unfilled)
-    top.fill_region(remaining + unfilled, fill_cell("roc_fill_m%d_small" % metal, metal, 1.0, 1.0),
-                    pya.Box(0, 0, microns(1.5), microns(1.5)), None)
+    large_cell = fill_cell("roc_fill_m%d_large" % metal, metal, large, large)
+    small_cell = fill_cell("roc_fill_m%d_small" % metal, metal, small, small)
+    fill_cells.update((large_cell, small_cell))
+    pitch = large + large_space
+    top.fill_region(space, large_cell, pya.Box(0, 0, microns(pitch), microns(pitch)), None, remaining,
+                    pya.Vector(microns(large_space), microns(large_space)), unfilled)
+    pitch = small + small_space
+    top.fill_region(remaining + unfilled, small_cell, pya.Box(0, 0, microns(pitch), microns(pitch)), None)
+
+# each gap's grid starts where the gap does, which can lie off the 5 nm
+# drawing grid (rule metalN_filler_Offgrid, about 96,000 shapes in run
+# signoff-3). Every fill square and array is moved to the nearest grid
+# point, at most 2.5 nm, which the 0.03 um and more of margin above the
+# spacing rules absorbs. The pitches are multiples of the grid already.
+snapped = 0
+for instance in list(top.each_inst()):
+    if instance.cell_index not in fill_cells:
+        continue
+    array = instance.cell_inst
+    displacement = array.trans.disp
+    grid_x = int(round(displacement.x / GRID)) * GRID
+    grid_y = int(round(displacement.y / GRID)) * GRID
+    if (grid_x, grid_y) == (displacement.x, displacement.y):
+        continue
+    for vector in ((array.a, array.b) if array.is_regular_array() else ()):
+        if vector.x % GRID or vector.y % GRID:
+            raise RuntimeError("fill array step %s is off the drawing grid" % vector)
+    trans = pya.Trans(array.trans.rot, array.trans.is_mirror(), grid_x, grid_y)
+    array.trans = trans
+    instance.cell_inst = array
+    snapped += 1
+print("%d fill instances moved onto the %d nm grid" % (snapped, GRID))
 
 for name, layer in (("Activ", ACTIV[0]), ("GatPoly", GATPOLY[0])) + tuple(("layer %d" % metal, metal) for metal in METALS):
     shapes = drawn(layer)

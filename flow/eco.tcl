@@ -41,30 +41,57 @@ foreach inst [$block getInsts] {
     }
 }
 
-# the swap, with every other cell held in place
+# the edits, with every cell that keeps its size held in place
+source [file join [file dirname [info script]] route_changes.tcl]
+set before [roc_pin_snapshot $block]
+set sizes [dict create]
+foreach inst [$block getInsts] {
+    dict set sizes [$inst getName] [[$inst getMaster] getName]
+}
 remove_fillers
 source [file join [file dirname [info script]] routing_layers.tcl]
 global_route -start_incremental
+foreach inst $swapped {
+    $inst swapMaster $strong
+}
+utl::info FLW 81 "[llength $swapped] sram input drivers took the 8x size"
+
+# setup at the slow corner
+# sign-off read the column store's next read group 0.40 ns worse than this
+# session does (run signoff-4: -0.0074 ns against +0.39 ns here), since it
+# times at the maximum RC with its own extraction. Setup is therefore
+# repaired to a margin of 0.5 ns here, by sizing up and pin swaps only, so
+# that no cell is added and every net keeps its extracted wires.
+set_dont_use $::env(DONT_USE_CELLS)
+report_worst_slack -max
+repair_timing -setup -setup_margin 0.5 -repair_tns 100 -match_cell_footprint \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+report_worst_slack -max
+set resized {}
+foreach inst [$block getInsts] {
+    if {[dict get $sizes [$inst getName]] ne [[$inst getMaster] getName]} {
+        lappend resized $inst
+    }
+}
+utl::info FLW 83 "[llength $resized] cells changed size"
+
 set held {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $swapped $inst] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
-}
-foreach inst $swapped {
-    $inst swapMaster $strong
 }
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 check_placement
-utl::info FLW 81 "[llength $swapped] sram input drivers took the 8x size"
 
-# wires of the swapped cells' nets
+# wires of the resized cells' nets, whose pin shapes changed, and of the
+# nets whose pins changed or moved
 set rerouted 0
-foreach inst $swapped {
+foreach inst $resized {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -73,7 +100,7 @@ foreach inst $swapped {
         }
     }
 }
+incr rerouted [roc_unroute_changes $block $before]
 utl::info FLW 82 "$rerouted nets to route again"
-source [file join [file dirname [info script]] route_changes.tcl]
 roc_route_changes $::env(REPORTS_DIR)/8_1_eco_drc.rpt
 write_db $::env(ROC_ODB_OUT)

@@ -14,19 +14,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # pins of every net before the edits
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
-    }
-    return [lsort $pins]
-}
-set before [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-        dict set before [$net getName] [net_pins $net]
-    }
-}
+source [file join [file dirname [info script]] route_changes.tcl]
+set before [roc_pin_snapshot $block]
 
 remove_fillers
 source [file join [file dirname [info script]] routing_layers.tcl]
@@ -76,19 +65,8 @@ detailed_placement
 check_placement
 
 # wires of the nets whose pins changed or moved
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-        continue
-    }
-    set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
-}
+set rerouted [roc_unroute_changes $block $before]
 utl::info FLW 72 "$rerouted nets to route again"
-source [file join [file dirname [info script]] route_changes.tcl]
 roc_route_changes $::env(REPORTS_DIR)/7_2_post_route_drc.rpt
 report_worst_slack -max
 report_worst_slack -min

@@ -1,3 +1,40 @@
+# pins of every signal net and their cells' places, so that the nets whose
+# pins changed or moved in an edit can be found and routed again
+proc ::roc_net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
+    }
+    return [lsort $pins]
+}
+
+proc ::roc_pin_snapshot {block} {
+    set snapshot [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set snapshot [$net getName] [::roc_net_pins $net]
+        }
+    }
+    return $snapshot
+}
+
+# destroys the wires of the nets whose pins differ from the snapshot, and
+# returns how many there were
+proc ::roc_unroute_changes {block snapshot} {
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne [::roc_net_pins $net]} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    return $count
+}
+
 # new routing of the nets whose wires were destroyed
 # the fillers come out before the edits so that diodes find room, as in the
 # flow's own stage. Three antenna rounds left one net of 4 over the limit
