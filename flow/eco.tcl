@@ -90,17 +90,7 @@ check_placement
 
 # wires of the resized cells' nets, whose pin shapes changed, and of the
 # nets whose pins changed or moved
-set rerouted 0
-foreach inst $resized {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
-        }
-    }
-}
-incr rerouted [roc_unroute_changes $block $before]
+set rerouted [roc_unroute_changes $block $before $resized]
 utl::info FLW 82 "$rerouted nets to route again"
 roc_route_changes $::env(REPORTS_DIR)/8_1_eco_drc.rpt
 write_db $::env(ROC_ODB_OUT)

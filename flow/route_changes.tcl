@@ -18,21 +18,35 @@ proc ::roc_pin_snapshot {block} {
     return $snapshot
 }
 
-# destroys the wires of the nets whose pins differ from the snapshot, and
-# returns how many there were
-proc ::roc_unroute_changes {block snapshot} {
-    set count 0
+# nets whose pins changed or moved, and every net of the given cells, lose
+# their wires. The count includes nets whose wires an earlier command in the
+# session has already taken, since the resizer and the global router's
+# incremental mode remove those of the nets they edit.
+proc ::roc_unroute_changes {block snapshot {cells {}}} {
+    set changed [dict create]
     foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        if {[$net getSigType] in {POWER GROUND}} {
             continue
         }
         set name [$net getName]
         if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne [::roc_net_pins $net]} {
-            odb::dbWire_destroy [$net getWire]
-            incr count
+            dict set changed $name $net
         }
     }
-    return $count
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $changed {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    return [dict size $changed]
 }
 
 # new routing of the nets whose wires were destroyed
