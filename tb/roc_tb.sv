@@ -941,9 +941,11 @@ module roc_tb;
     write(REG_WINDOW_3, 16'h00F0);
     write(REG_CONTROL, 16'h0001);
     wait_bins(20);
-    // long enough for 2,048 words after the first loss word, so that the last one comes out after the drain
+    // the load takes most of the run, because the power and IR checks average the activity over the whole run,
+    // setup, drain and counter reads included. It also gives 2,048 words after the first loss word, so that the
+    // last one comes out after the drain.
     start_traffic(PATTERN_VIRUS);
-    wait_bins(4800);
+    wait_bins(20000);
     stop_traffic();
     wait_quiet();
     tail_points(4);
