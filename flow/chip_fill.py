@@ -75,28 +75,42 @@ top.fill_region(free, fill_cell("roc_fill_gatpoly", GATPOLY[0], 5.0, 2.0),
 # smaller squares go into what it left, kept from any metal of the layer by
 # more than the kit's rule of 0.42 um. Each gap gets its own grid, because
 # the gaps between the cells' rails are too narrow for one grid to serve
-# all. Metal2, the layer of the cells' vertical pin wires, came out at 23.9
-# to 24.7% in three windows of the core with squares of 2.0 and 1.0 um
-# 0.5 um from metal (run signoff-3, rule M2Fil.h), so its squares are larger
-# and closer: 3.0 and 1.0 um, 0.45 um from metal and from each other.
-PATTERNS = {metal: ((2.0, 0.5), (1.0, 0.5), 0.5) for metal in METALS}
-PATTERNS[10] = ((3.0, 0.45), (1.0, 0.45), 0.45)
+# all.
+PASSES = {metal: ((2.0, 2.0, 0.5), (1.0, 1.0, 0.5)) for metal in METALS}
+KEEP_OUT = {metal: 0.5 for metal in METALS}
+
+# metal2 fill
+# Metal2 carries the cells' vertical pin wires, and with the kit's fill it
+# stayed at 23.2 to 24.7% in three windows over the SRAM rows (rule M2Fil.h,
+# runs signoff-4 and signoff-5). Its fill is therefore the project's alone:
+# the kit's Metal2 cells are taken out, squares of 5.0 um go 2.0 um apart
+# where there is room, and squares of 2.0 um and upright bars of 1.0 um go
+# into the narrow gaps between wires, 0.45 um from metal and from each
+# other. The sparse first pass keeps open windows near 50%, below the
+# maximum of 75%. On the window over the centre of the SRAM rows this gave
+# 26.2% against 19.0% with the kit's fill alone.
+PASSES[10] = ((5.0, 5.0, 2.0), (2.0, 2.0, 0.45), (1.0, 5.0, 0.45), (1.0, 2.0, 0.45), (1.0, 1.0, 0.45))
+KEEP_OUT[10] = 0.45
+for cell in list(layout.each_cell()):
+    if cell.name.startswith("Met2_") and cell.name.endswith("_FILL_CELL"):
+        layout.delete_cell(cell.cell_index())
 GRID = 5  # drawing grid in database units (5 nm)
 
 fill_cells = set()
 for metal in METALS:
-    (large, large_space), (small, small_space), keep_out = PATTERNS[metal]
-    space = frame - drawn(metal).sized(microns(keep_out))
-    remaining = pya.Region()
-    unfilled = pya.Region()
-    large_cell = fill_cell("roc_fill_m%d_large" % metal, metal, large, large)
-    small_cell = fill_cell("roc_fill_m%d_small" % metal, metal, small, small)
-    fill_cells.update((large_cell, small_cell))
-    pitch = large + large_space
-    top.fill_region(space, large_cell, pya.Box(0, 0, microns(pitch), microns(pitch)), None, remaining,
-                    pya.Vector(microns(large_space), microns(large_space)), unfilled)
-    pitch = small + small_space
-    top.fill_region(remaining + unfilled, small_cell, pya.Box(0, 0, microns(pitch), microns(pitch)), None)
+    keep_out = KEEP_OUT[metal]
+    free = frame - drawn(metal).sized(microns(keep_out))
+    for number, (width, height, space) in enumerate(PASSES[metal]):
+        cell = fill_cell("roc_fill_m%d_%d" % (metal, number), metal, width, height)
+        fill_cells.add(cell)
+        pitch = pya.Box(0, 0, microns(width + space), microns(height + space))
+        if number == len(PASSES[metal]) - 1:
+            top.fill_region(free, cell, pitch, None)
+            break
+        remaining = pya.Region()
+        unfilled = pya.Region()
+        top.fill_region(free, cell, pitch, None, remaining, pya.Vector(microns(keep_out), microns(keep_out)), unfilled)
+        free = remaining + unfilled
 
 # each gap's grid starts where the gap does, which can lie off the 5 nm
 # drawing grid (rule metalN_filler_Offgrid, about 96,000 shapes in run

@@ -15,6 +15,8 @@ module roc_tb;
   localparam real DOWNLINK_PERIOD = 40.0;
   localparam real DOWNLINK_PHASE = 1.7;
   localparam real WATCHDOG_NS = 3.0e6;
+  // the counters run adds 1.3 M clk cycles of downlink packets in test mode
+  localparam real COUNTERS_WATCHDOG_NS = 15.0e6;
   localparam int LOSS_WORD_SPACING = 2048;
 
   real period;
@@ -693,7 +695,8 @@ module roc_tb;
     end
 
   initial begin
-    #(WATCHDOG_NS);
+    #1;
+    #(test_name == "counters" ? COUNTERS_WATCHDOG_NS : WATCHDOG_NS);
     env.error("watchdog: the run did not finish");
     finish_run();
   end
@@ -1058,13 +1061,8 @@ module roc_tb;
     test_mode_read();
   endtask
 
-  // with test_mode high every domain runs on clk and takes its reset straight from rst_n, so a register
-  // read sent at one symbol per clk cycle leaves as two halves in consecutive clk cycles
-  task automatic test_mode_read();
-    logic [39:0] bits;
-    int upper_cycle;
-    int lower_cycle;
-
+  // with test_mode high every domain runs on clk and takes its reset straight from rst_n
+  task automatic enter_test_mode();
     link_checks = 1'b0;
     assert_reset();
     test_mode = 1'b1;
@@ -1075,34 +1073,9 @@ module roc_tb;
     rst_n = 1'b1;
     repeat (8)
       @(negedge clk);
-    bits = packet_bits(OPCODE_READ, REG_ID, 16'h0000);
-    for (int i = 0; i < 20; i++) begin
-      dl_data = packet_symbol(bits, i);
-      @(negedge clk);
-    end
-    dl_data = 2'd0;
+  endtask
 
-    upper_cycle = -1;
-    lower_cycle = -1;
-    for (int cycle = 0; cycle < 80; cycle++) begin
-      @(negedge clk);
-      if ($isunknown({out_valid, out_frame, out_data}))
-        env.error("test mode: output link unknown");
-      else if (out_valid && out_frame) begin
-        if (out_data != 16'hC000 || upper_cycle >= 0)
-          env.error($sformatf("test mode: upper half %04h in cycle %0d", out_data, cycle));
-        upper_cycle = cycle;
-      end else if (out_valid) begin
-        if (out_data != CHIP_ID || lower_cycle >= 0)
-          env.error($sformatf("test mode: lower half %04h in cycle %0d", out_data, cycle));
-        lower_cycle = cycle;
-      end
-    end
-    if (upper_cycle < 0 || lower_cycle != upper_cycle + 1)
-      env.error($sformatf("test mode: status word halves in cycles %0d and %0d, expected one clk cycle apart",
-                          upper_cycle, lower_cycle));
-
-    // back to normal operation
+  task automatic leave_test_mode();
     assert_reset();
     test_mode = 1'b0;
     downlink_active = 1'b0;
@@ -1111,6 +1084,51 @@ module roc_tb;
     release_reset();
     link_checks = 1'b1;
     check_register(REG_ID);
+  endtask
+
+  // one symbol per clk cycle
+  task automatic send_clocked_packet(logic [39:0] bits);
+    for (int i = 0; i < 20; i++) begin
+      dl_data = packet_symbol(bits, i);
+      @(negedge clk);
+    end
+    dl_data = 2'd0;
+  endtask
+
+  // the status word of a read leaves as two halves in consecutive clk cycles
+  task automatic read_clocked(logic [7:0] address, output logic [15:0] value);
+    int upper_cycle;
+    int lower_cycle;
+    send_clocked_packet(packet_bits(OPCODE_READ, address, 16'h0000));
+    value = 16'hXXXX;
+    upper_cycle = -1;
+    lower_cycle = -1;
+    for (int cycle = 0; cycle < 80; cycle++) begin
+      @(negedge clk);
+      if ($isunknown({out_valid, out_frame, out_data}))
+        env.error("test mode: output link unknown");
+      else if (out_valid && out_frame) begin
+        if (out_data != {8'hC0, address} || upper_cycle >= 0)
+          env.error($sformatf("test mode: upper half %04h in cycle %0d", out_data, cycle));
+        upper_cycle = cycle;
+      end else if (out_valid) begin
+        if (lower_cycle >= 0)
+          env.error($sformatf("test mode: lower half %04h in cycle %0d", out_data, cycle));
+        value = out_data;
+        lower_cycle = cycle;
+      end
+    end
+    if (upper_cycle < 0 || lower_cycle != upper_cycle + 1)
+      env.error($sformatf("test mode: status word halves in cycles %0d and %0d, expected one clk cycle apart",
+                          upper_cycle, lower_cycle));
+  endtask
+
+  task automatic test_mode_read();
+    logic [15:0] value;
+    enter_test_mode();
+    read_clocked(REG_ID, value);
+    expect_value("test mode: ID", value, CHIP_ID);
+    leave_test_mode();
   endtask
 
   task automatic test_config();
@@ -1840,6 +1858,28 @@ module roc_tb;
     end
   endtask
 
+  // BAD_PACKETS is driven to saturation in test mode, where a packet takes 20 clk cycles instead of 800 ns
+  task automatic saturate_bad_packets();
+    int steps[4] = '{15, 1, 1, 1000};
+    logic [39:0] bits;
+    logic [15:0] value;
+
+    bits = packet_bits(OPCODE_WRITE, REG_ID, 16'h0000);
+    bits[0] = ~bits[0];
+    enter_test_mode();
+    repeat (16'hFFF0)
+      send_clocked_packet(bits);
+    read_clocked(8'(REG_CORE_COUNTERS + COUNT_BAD_PACKETS), value);
+    expect_value("BAD_PACKETS", value, 16'hFFF0);
+    foreach (steps[i]) begin
+      repeat (steps[i])
+        send_clocked_packet(bits);
+      read_clocked(8'(REG_CORE_COUNTERS + COUNT_BAD_PACKETS), value);
+      expect_value("BAD_PACKETS", value, 16'hFFFF);
+    end
+    leave_test_mode();
+  endtask
+
   task automatic test_counters();
     int axis_counters[2][AXIS_COUNTERS];
     int core_counters[CORE_COUNTERS];
@@ -1859,6 +1899,8 @@ module roc_tb;
     write(REG_CONFIG, 16'h0003);
     wait_bins(40);
     saturate_counter(COUNT_OVERFLOW);
+
+    saturate_bad_packets();
   endtask
 
   initial begin
