@@ -583,12 +583,14 @@ parity    Parity injection on each axis, the PARITY counters and the
 counters  Saturation at 0xFFFF of REFUSED, with both ports disabled, and
           then of OVERFLOW, with up to 112 hits per bin at latency 127.
           Each is read at 0xFFF0 against the model, then at 0xFFFF, one
-          and two hits beyond it and after 1,000 more.
+          and two hits beyond it and after 1,000 more. Then BAD_PACKETS,
+          with packets of a wrong CRC sent in test mode, read the same way.
 ========  =================================================================
 
-The core counters share the saturating adder of the axis counters and are
-not driven to saturation. BAD_PACKETS, for example, would need 65,536
-packets of 800 ns, which is 52 ms of simulated time.
+BAD_PACKETS would need 65,536 packets of 800 ns (52 ms of simulated time)
+in normal operation. In test mode the downlink runs at the rate of clk and
+a packet takes 20 clk cycles, so the counters run reaches saturation in
+about 10 ms.
 
 A bench assertion checks the 11-edge bound of the resolution pipeline for
 every bin that meets its condition. The bench, its mutants and its coverage

@@ -34,7 +34,29 @@ clock buffers of the core tree mark most of them. Both rails are within
 the limit with a margin of more than half, so no change was made and
 there is no 'after' figure yet.
 
-The virus run draws less than the sustained workload in the core without
-the pads (90.37 against 90.86 mW on the same final database), so these
-drops are not yet at the heaviest core load that the chip can see. The
-run is listed as a miss in the README.
+After: run signoff-6 (RTL of afde3e9, bench of 37e3616)
+-------------------------------------------------------
+
+The virus now holds its load for 20,000 bins, so the averaged activity
+is no longer diluted by setup and drain, and the whole chip draws 118.2 mW
+in sign-off's power analysis. It draws more than the sustained workload
+in the core without the pads too (92.66 against 90.87 mW in run checks-6).
+The layout under the hot spots is unchanged.
+
+=====  ===========  =========  ==================  ===========================
+Rail   Worst (mV)   Worst (%)  Tile centre (um)    Worst pin in the tile
+=====  ===========  =========  ==================  ===========================
+VDD    7.75         0.646      1650, 1150          clkload108
+VDD    7.70         0.642      1250, 750           clkbuf_5_4_0_clk_trunk_6_regs
+VDD    7.68         0.640      1550, 1150          _79656_
+VDD    7.66         0.638      1750, 1150          place22254
+VDD    7.64         0.637      1350, 750           place19232
+VSS    6.05         0.505      1450, 1150          clkbuf_8_104__f_clk_trunk_6_regs
+VSS    6.00         0.500      1350, 1150          clkload87
+VSS    5.95         0.496      1550, 1250          clkbuf_5_18_0_clk_trunk_6_regs
+VSS    5.93         0.494      1650, 1350          clkbuf_leaf_549_clk_trunk_6_regs
+VSS    5.93         0.494      1550, 1350          _94311_
+=====  ===========  =========  ==================  ===========================
+
+The spots are the same tiles as before, 2% deeper on VDD and VSS with the
+heavier load, and both rails keep more than half of their limit.

@@ -31,6 +31,10 @@ signoff-2  933df07   sign-off, partial   -0.346     -2.99      0.008   \-       
 signoff-3  afde3e9   whole sign-off      -0.004     -0.004     0.116   \-        fail   34.3% util.      signoff.rst
 signoff-e  afde3e9   partial, after ECO  -0.007     -0.007     \-      \-        \-     \-               signoff.rst
 signoff-4  afde3e9   whole, after ECO    -0.007     -0.007     0.117   \-        \-     34.3% util.      signoff.rst
+eco-2      7804ba1   ECO stage, sizing   \-         \-         \-      \-        0      19 cells         signoff.rst
+signoff-5  7804ba1   whole, after eco-2  +0.123     0          0.117   \-        fail   34.3% util.      signoff.rst
+checks-6   d92fea7   project's scripts   \-         \-         \-      \-        \-     \-               README.md
+signoff-6  37e3616   whole, Metal2 fill  +0.123     0          0.117   \-        \-       34.3% util.      signoff.rst
 =========  ========  ==================  =========  =========  ======  ========  =====  ===============  =====================
 
 (a) A trial global route of the place-1 netlist, not of place-2.
@@ -48,4 +52,9 @@ endpoint above its 0.1 ns margin, and the hold column gives the fast
 corner's worst hold after its session. The signoff rows give the command's
 worst setup and hold over every mode and corner, and the TNS column the
 setup misses summed over the worst mode.
+
+From eco-2 on, the commit column names the commit of the flow and bench
+that the run used. The RTL is that of afde3e9 throughout. Runs eco-2 to
+signoff-6 start from the post-route database of flow-3, and the chip fill
+of signoff-6 is that of 37e3616.
 

@@ -169,5 +169,80 @@ minutes), and the static drop is 0.631% on VDD and 0.493% on VSS at the
 virus load of 111.6 mW. Setup misses by 7 ps on the one endpoint above,
 in func and bist, and stands in signoff/pending.
 
-Its DRC decks read the same fill and pad rings, and had not ended at the
-time of this record.
+Its DRC decks read the same fill and pad ring, and the decks that ended
+reported what signoff-3 had. The session stopped before the NWell and
+latch-up decks (the kit's extra rules) ended, so the run has no DRC
+verdict.
+
+eco-2 and signoff-5 (commit 7804ba1, RTL of afde3e9)
+----------------------------------------------------
+
+The flow extraction read the missed path at +0.39 ns, 0.40 ns above
+sign-off. The ECO stage now repairs setup to a margin of 0.5 ns on that
+extraction after the SRAM driver swap, by sizing up and pin swaps alone,
+so that no cell is added::
+
+  worst slack max 0.37
+  [INFO RSZ-0051] Resized 2 instances: 2 up, 0 up match, 0 down, 0 VT
+  [INFO RSZ-0043] Swapped pins on 1 instances.
+  worst slack max 0.51
+  [INFO FLW-0083] 19 cells changed size
+
+The 40 nets of the changed cells were routed again with no violation
+after four rounds, and one antenna round put in one diode. The stage's
+count of nets to route read 0 in this run, since the resizer had already
+taken their wires; the count was mended in f17df41 with the same set of
+wires destroyed.
+
+The chip fill now moves every fill instance onto the 5 nm grid, and gave
+Metal2 squares of 3.0 and 1.0 um at 0.45 um spacing in place of 2.0 and
+1.0 um at 0.5 um.
+
+The whole run passed every check but DRC. Setup is met by 0.123 ns in
+func and bist at the slow corner, hold by 0.117 ns (shift, fast corner),
+electrical in all 28 items, LVS in 20 items (1451 s), and the static drop
+at the virus load was 0.631% on VDD. The bench of this run still had the
+virus of 4,800 bins.
+
+Of the DRC decks, the back end found only the pad exits (Pad.fR, which
+sign-off notes and does not count), so the grid errors are gone. The
+density deck still failed, and the wider Metal2 squares had made it
+worse, because fewer of them fit in gaps between 3.9 and 3.0 um::
+
+  M2Fil.h  Metal2 23.697% (400,800)-(1200,1600), 23.213% (800,800)-(1600,1600)
+           and 24.063% (1200,800)-(2000,1600), limit 25%
+
+A fill experiment on the window (800,800)-(1600,1600) showed that the
+kit's Metal2 fill, which keeps 1 um from wires, takes room that a denser
+pattern fills better. The project's fill of 37e3616 deletes the kit's
+Metal2 fill cells and places 5.0 um squares 2.0 um apart, then 2.0 um
+squares and 1.0 um bars, 0.45 um from metal:
+
+=====================================  ==========  ==========  =========
+Metal2 in (800,800)-(1600,1600)        signoff-4   signoff-5   37e3616
+=====================================  ==========  ==========  =========
+kit fill, then the project's fill (%)  23.863      23.213      \-
+project's fill alone (%)               \-          \-          26.21
+lowest and highest window (%)          23.9, \-    23.2, \-    26.2, 49.9
+=====================================  ==========  ==========  =========
+
+The 37e3616 figures come from the project's own window measurement on
+the final GDS, not from the kit's deck, which reads them in signoff-6.
+
+
+signoff-6 (commit 37e3616, RTL of afde3e9)
+------------------------------------------
+
+The run reads the database of eco-2 with the Metal2 fill of 37e3616 and
+the bench of that commit, whose counters run now drives BAD_PACKETS to
+saturation in test mode and whose virus holds its load for 20,000 bins.
+Every check but DRC and LVS had passed within nine minutes. Timing is
+that of signoff-5, and the mutants check now leaves two survivors (96.7%
+of all and 95% of control mutants caught)::
+
+  note: survivor 3 (all): rtl/out_link.sv:76: u_core.u_out_link.sent_head_seen_q inverted
+  note: survivor 107 (control): rtl/mbist.sv:154: u_core.u_mbist.bist_running stuck at 1 in 'if (wait_q == 3'd0) begin'
+
+The power analysis gives 118.2 mW at the virus load, and the static drop
+is 0.646% on VDD and 0.505% on VSS. The DRC decks had not ended when this
+record was written.

@@ -21,11 +21,10 @@ interface (`doc/interface.rst`) and the review table
 
 The design is not signed off. The RTL is frozen at commit afde3e9 (see
 the specification's RTL freeze section). The chip is routed, sealed and
-filled. The whole sign-off run on it (signoff-4) passes every check but
-setup, which misses by 7 ps on one endpoint, and DRC, whose decks had
-not all ended at the time of this status. Those that had ended report
-errors in the chip fill, Metal2 density and pad exits, listed below.
-The setup miss stands in signoff/pending with its figure and cause.
+filled. The whole sign-off run signoff-6 (commit 37e3616) passes every
+check but DRC, whose verdict is given below and in signoff/pending.
+Setup, which missed by 7 ps in signoff-4, is met by 0.123 ns after the
+ECO stage's sizing (signoff-5 and signoff-6).
 
 At freeze the die is 2,692 um square (7.25 mm2) with 100 pads, the core
 is 1,990 um square (3.96 mm2), and cells and SRAMs take 34.3% of the
@@ -33,38 +32,40 @@ core after routing (the limit is 52%).
 
 ## Targets and measured results
 
-Each figure names the commit of the RTL it was measured on and the run
-(see runs/runs.rst). Figures from placement or from the tree use estimated
-parasitics and are estimates.
+Each figure names the commit of the RTL it was measured on, the commit
+of the flow and bench where it matters, and the run (see runs/runs.rst).
+Figures from placement or from the tree use estimated parasitics and are
+estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| hit interval per axis (bench_hit_cycles) | <= 2.0 core cycles | 2.00 | afde3e9, signoff-4 |
-| bin interval (bench_bin_cycles) | <= 2.0 core cycles | 2.00 | afde3e9, signoff-4 |
-| output rate (bench_output_mpts) | >= 33.3 M points/s | 33.33 | afde3e9, signoff-4 |
-| coverage, lines and branches | >= 90% each | 99.8%, 99.8% | afde3e9, signoff-4 |
-| mutants caught, all and control | >= 85%, >= 70% | 96.7%, 90% (3 survivors) | afde3e9, signoff-4 |
+| hit interval per axis (bench_hit_cycles) | <= 2.0 core cycles | 2.00 | afde3e9, signoff-6 |
+| bin interval (bench_bin_cycles) | <= 2.0 core cycles | 2.00 | afde3e9, signoff-6 |
+| output rate (bench_output_mpts) | >= 33.3 M points/s | 33.33 | afde3e9, signoff-6 |
+| coverage, lines and branches | >= 90% each | 99.8%, 99.8% | afde3e9, signoff-6 |
+| mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95% (2 survivors) | afde3e9, bench of 37e3616, signoff-6 |
 | cells, synthesis | about 31,000 (estimate), ceiling 62,000 | 56,833 with buffers | afde3e9, signoff-4 |
 | core utilization after routing | <= 52% | 34.3% (cells and SRAMs) | afde3e9, signoff-4 |
-| setup, every mode, slow corner with OCV | >= 0 | -0.0074 ns on 1 endpoint (missed) | afde3e9, signoff-4 |
-| hold, every mode, slow and fast | >= 0 | +0.117 ns (shift, fast corner) | afde3e9, signoff-4 |
-| slew, capacitance and fanout | Liberty and SDC limits | met in every mode and corner (18 SRAM pins over before the ECO stage) | afde3e9, signoff-4 (signoff-3) |
-| clock insertion from the pad, routed | <= 3.5 ns | 2.784 ns | afde3e9, flow-3 (ECO) |
-| clock skew, routed | <= 0.6 ns | 0.382 ns | afde3e9, flow-3 (ECO) |
-| static IR drop per rail at the virus load | <= 1.6% | VDD 0.631%, VSS 0.493% | afde3e9, signoff-4 |
-| virus power above the sustained workload, total | virus > workload | +1.35 mW (112.22 against 110.86 mW) | afde3e9, flow-3 (ECO) |
-| the same without the pads | virus > workload | -0.50 mW (90.37 against 90.87 mW, missed) | afde3e9, flow-3 (ECO) |
-| scan shift through every chain | 16 chains pass | 16 of 16, 6,766 flops, routed netlist | afde3e9, flow-3 (ECO) |
-| no unknown control output after reset | none | none | afde3e9, reset-x |
-| LVS of the GDS | clean | clean, 20 items | afde3e9, signoff-4 |
-| DRC of the GDS | clean | not clean: fill off the 5 nm grid, Metal2 density, pad exits (partial, see below) | afde3e9, signoff-3 |
-| memory BIST on the final netlist | pass | pass, from three random starts and from all ones | afde3e9, signoff-4 |
+| setup, every mode, slow corner with OCV | >= 0 | +0.123 ns (func and bist) | afde3e9, flow of 7804ba1, signoff-6 |
+| hold, every mode, slow and fast | >= 0 | +0.117 ns (shift, fast corner) | afde3e9, flow of 7804ba1, signoff-6 |
+| slew, capacitance and fanout | Liberty and SDC limits | met in every mode and corner | afde3e9, flow of 7804ba1, signoff-6 |
+| clock insertion from the pad, routed | <= 3.5 ns | 2.786 ns | afde3e9, flow of 7804ba1, checks-6 |
+| clock skew, routed | <= 0.6 ns | 0.384 ns | afde3e9, flow of 7804ba1, checks-6 |
+| static IR drop per rail at the virus load | <= 1.6% | VDD 0.646%, VSS 0.505% | afde3e9, signoff-6 |
+| virus power above the sustained workload, total | virus > workload | +7.95 mW (118.82 against 110.87 mW) | afde3e9, bench of d92fea7, checks-6 |
+| the same without the pads | virus > workload | +1.79 mW (92.66 against 90.87 mW) | afde3e9, bench of d92fea7, checks-6 |
+| scan shift through every chain | 16 chains pass | 16 of 16, 6,766 flops, routed netlist | afde3e9, flow of 7804ba1, checks-6 |
+| no unknown control output after reset | none | none | afde3e9, checks-6 |
+| LVS of the GDS | clean | clean, 20 items | afde3e9, signoff-6 |
+| DRC of the GDS | clean | no verdict yet: signoff-6 decks running; signoff-5 failed Metal2 density in 3 windows (23.2 to 24.1%) | afde3e9, signoff-5 and signoff-6 |
+| memory BIST on the final netlist | pass | pass, from three random starts and from all ones | afde3e9, signoff-6 |
 
-Sign-off run signoff-4 is the whole command, in every mode at every
-corner, on the routed, sealed and filled chip after the ECO stage, and
-signoff-3 the same on the database before it (runs/signoff.rst). The
-virus power, scan and clock tree figures come from the project's own
-scripts on the ECO database with the flow's extraction.
+Sign-off run signoff-6 is the whole command, in every mode at every
+corner, on the routed, sealed and filled chip after the ECO stage
+(runs/signoff.rst). Run checks-6 is the project's own scripts on the same
+database with the flow's extraction, and the IR hot spots come from
+signoff-6's ir folder (runs/ir_hotspots.rst). The power figures of
+sign-off and of checks-6 both use the virus of 20,000 bins.
 
 ## Building and testing
 
@@ -98,36 +99,35 @@ The design is flat, so there is no flat-timing script across levels.
 
 ## Open items
 
-Every item that the sign-off command fails is listed in signoff/pending,
-but for DRC, whose result was not in when this was written.
+Every item that the sign-off command fails is listed in signoff/pending.
 
-- DRC. Of the kit's decks in run signoff-3, those that had ended report
-  96,000 fill shapes on Metal1 and Metal3 to Metal5 off the 5 nm drawing
-  grid (the project's chip fill places each gap's squares on a grid of
-  its own), Metal2 density of 23.9 to 24.7% in three 800 um windows of
-  the core against 25% (M2Fil.h), and the recommended 7 um exit length
-  of pad connections (Pad.fR, about 1,000 places). The NWell and latch-up
-  decks were still running after 90 minutes.
-
-- Setup misses by 7 ps on one endpoint (u_cfg.read_bin[4] into the column
-  store's next read group) at the slow corner in func and bist. The path
-  forms the next read bin in the register file under the north pads and
-  crosses the core to the column store.
-- The post-route repair left 18 SRAM inputs over their slew limit, which
-  the ECO stage mends by swapping their drivers. Whether the repair sized
-  on estimated wires or the nets were routed again after it is not yet
-  decided.
-- The virus run draws more than the workload only through the output
-  pads. Without them it draws 0.49 mW less on the final database, mainly
-  because the power tool weighs SRAM clock energy by independent pin
-  probabilities and the virus spreads its accesses over all twelve
-  candidate SRAMs. The IR run's core load is therefore not the heaviest.
+- DRC. Run signoff-5 failed the Metal2 density of three 800 um windows
+  over the SRAM rows (M2Fil.h, 23.2 to 24.1% against 25%) and found
+  nothing else in the decks that ended. The fill of 37e3616 gives those
+  windows 26.2% by the project's own measurement. Run signoff-6 reads
+  that fill, and its NWell, latch-up and other extra decks of the kit had
+  not ended when this was written.
+- `make signoff` has not yet run from a clean checkout from end to end.
+  The stages were run one by one on this build, and runs signoff-5 and
+  signoff-6 read their results.
+- The virus draws more than the workload without the pads by 2.0% only.
+  The power tool weighs the SRAMs' conditional clock energy by independent
+  pin probabilities, so accesses spread over twelve candidate SRAMs count
+  for less than a busy slot 0, and the virus is judged over a run whose
+  load phase is 20,000 bins to keep setup and drain from diluting it.
+- The post-route repair leaves about 17 SRAM inputs over their slew
+  limit, which the ECO stage mends by swapping their drivers. Its log
+  shows why: after the first edits the repair reads no parasitics for the
+  nets it has changed (EST-0027, wire load models), and those nets are
+  routed again afterwards.
 - The cell count (56,833 at synthesis, with buffers) is 83% over the
   estimate of about 31,000, within the ceiling of 62,000.
 - A loss total that misses the 2,048-word spacing waits for the next
   2,048 words, so the last losses of a burst are reported late.
-- Mutants that survive: the link's head-word flag (visible only in which
-  point is dropped at a full FIFO, which the interface leaves free), the
-  core counters' saturation constant (BAD_PACKETS would need 52 ms of
-  simulated time) and one BIST control mutant (bist_running held at 1).
+- Two mutants survive. The link's head-word flag changes only in which
+  core cycle a sent word frees its FIFO place, which the interface leaves
+  free, so it shows only in which point a full FIFO drops. The BIST's
+  bist_running held at 1 in the DISABLE state is equivalent, since the
+  flag is already 1 in every state but IDLE; a k-induction proof on a copy
+  of the BIST controller shows it, outside the repository.
 - Lines 555 and 556 of the packer are not covered by any bench run.
