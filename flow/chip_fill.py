@@ -58,16 +58,22 @@ outlines.merge()
 # device fill may not lie over any cell, so the cell outlines are kept out
 # whole, with 1.2 um of margin for the kit's 1.0 to 1.1 um spacing of fill
 # to the wells, active areas, contacts and gates that the cells hold. The
-# kit's rules bound only that spacing, so the squares and bars are denser
-# than the kit's own fill script makes them: its pattern left the chip at
-# 34% active and 14% gate poly, against minimums of 35% and 15%.
+# kit's rules bound only that spacing, so the squares are denser than the
+# kit's own fill script makes them: its pattern left the chip at 34%
+# active and 14% gate poly, against minimums of 35% and 15%.
 free = frame - outlines.sized(microns(1.2))
 free -= pya.Region(top.begin_shapes_rec(layout.layer(*ACTIV))).sized(microns(1.1))
 free -= pya.Region(top.begin_shapes_rec(layout.layer(*GATPOLY))).sized(microns(1.1))
-top.fill_region(free, fill_cell("roc_fill_activ", ACTIV[0], 4.4, 4.4),
-                pya.Box(0, 0, microns(5.0), microns(5.0)), pya.Point(0, 0))
-top.fill_region(free, fill_cell("roc_fill_gatpoly", GATPOLY[0], 5.0, 2.0),
-                pya.Box(0, 0, microns(6.0), microns(3.0)), pya.Point(0, 0))
+
+# gate poly fill that crosses an active fill square needs an end cap of
+# 0.18 um beyond it (rule GFil.j), which bars on a grid of their own broke
+# 24,241 times (the sign-off deck's extra rules run alone on the GDS of
+# run signoff-6, in runs/signoff.rst). Each poly square therefore lies
+# inside its active square, 0.2 um from its edges, in one fill cell.
+device_fill = fill_cell("roc_fill_activ", ACTIV[0], 4.4, 4.4)
+layout.cell(device_fill).shapes(layout.layer(GATPOLY[0], FILL_DATATYPE)).insert(
+    pya.Box(microns(0.2), microns(0.2), microns(4.2), microns(4.2)))
+top.fill_region(free, device_fill, pya.Box(0, 0, microns(5.0), microns(5.0)), pya.Point(0, 0))
 
 # metal fill between the wires
 # the kit's metal fill keeps 1 um from wires and leaves the core's 800 um
