@@ -244,5 +244,77 @@ of all and 95% of control mutants caught)::
   note: survivor 107 (control): rtl/mbist.sv:154: u_core.u_mbist.bist_running stuck at 1 in 'if (wait_q == 3'd0) begin'
 
 The power analysis gives 118.2 mW at the virus load, and the static drop
-is 0.646% on VDD and 0.505% on VSS. The DRC decks had not ended when this
-record was written.
+is 0.646% on VDD and 0.505% on VSS. LVS passed in 20 items (1328 s).
+
+The density deck is clean (Metal2 44.28% of the chip, every window above
+25%), and so are the front-end, well and back-end decks but for the pad
+exits that sign-off does not count, and the extra decks 1, 2, 3 and 5.
+The extra deck 0 (flat, one thread, started at 01:03) and the latch-up deck of extra deck 4 had not ended when the
+machine was shut down at about 03:30, and the run ended with them, so
+signoff-6 gave no verdict.
+
+A run of the same extra0 deck outside sign-off (deep mode, four threads,
+48 minutes) on this GDS found one rule broken::
+
+  GFil.j  24,241  Min. GatPoly:filler extension over Activ:filler (end cap) = 0.18
+
+The chip fill placed its gate poly bars (5.0 by 2.0 um on a 6 by 3 um
+grid) and its active squares (4.4 um on a 5 um grid) independently, so
+most bars crossed an active square and ended inside it or less than
+0.18 um beyond it. The fill of commit 18fea22 puts a 4.0 um poly square inside
+every active square, 0.2 um from its edges, in one fill cell, so no
+active edge lies under poly. The deck's filler rules (AFil.a to AFil.i
+and GFil.a to GFil.j), cut from the generated extra0 deck with its own
+preamble and run alone in deep mode, found no marker on the GDS of run
+signoff-7, which holds that fill, and 24,241 GFil.j markers, the count
+above, on the same database filled by the chip fill of 5a5452e. The
+script reports gate poly at 17.9% of the chip, and the kit's density deck
+in signoff-7 reads 17.03% (15% minimum).
+
+clean-1 (make signoff from a clean checkout of 5a5452e)
+-------------------------------------------------------
+
+`make signoff NUM_CORES=8` ran in a fresh clone with an empty build
+folder. It rebuilt synthesis, the floorplan, placement, the tree, routing,
+the post-route repair, the ECO stage and the seal ring and fill in 78
+minutes (01:53 to 03:11 on this machine), and its final database is
+byte for byte the one that signoff-6 read (the same MD5 for 6_final.odb
+and for 6_final.def). Its GDS holds the same cells, instances and shapes
+as signoff-6's, by a comparison of every instance and shape, and differs
+only in the order of records. The sign-off command that the target runs
+next was stopped after a minute, to leave memory for the DRC decks of
+signoff-6, so this run gives no verdict of its own. Of the project's
+checks that follow it in the target, the clock tree check had passed on
+the clean database when the machine was shut down; the rest had not
+ended.
+
+signoff-7 (make signoff from a clean checkout of 18fea22)
+---------------------------------------------------------
+
+`make signoff NUM_CORES=8` ran in a fresh clone of commit 18fea22 with an
+empty build folder. The flow rebuilt every stage to the sealed and filled
+GDS in 88 minutes (03:31 to 04:59), and the target then started the whole
+sign-off command, in every mode at every corner. Every check but DRC
+passed, with the figures of signoff-6::
+
+  PASS  slack        63 of 63 items passed, 180 s
+  PASS  gatesim      20 of 20 items passed, 334 s
+  PASS  mutants      2 of 2 items passed, 426 s
+  PASS  ir           2 of 2 items passed, 469 s
+  PASS  lvs          20 of 20 items passed, 1337 s
+
+The worst setup slack is +0.123 ns (func and bist, slow corner), the
+worst hold slack +0.117 ns (shift, fast corner), and the static drop at
+the virus load 0.65% on VDD and 0.50% on VSS. The mutants check leaves
+the two survivors of signoff-6.
+
+The kit's density deck is clean, with the chip at 35.99% active, 17.03%
+gate poly and 44.28% Metal2. The front-end, well, back-end and extra decks
+1, 2, 3 and 5 ended by 05:43 with no counted marker; the back-end deck's
+1,207 markers are all Pad.fR, the kit's bond pad against its I/O cell,
+which sign-off notes and does not count. The extra deck 0 and the
+latch-up deck of extra deck 4, each flat on one thread, started at 05:06
+and had not ended at 08:50, so the command had given no verdict, and the
+project's checks that the target runs after it had not started. The same
+two decks, run outside sign-off in deep mode on four threads on the GDS
+that sign-off checked, had not ended either.

@@ -21,8 +21,10 @@ interface (`doc/interface.rst`) and the review table
 
 The design is not signed off. The RTL is frozen at commit afde3e9 (see
 the specification's RTL freeze section). The chip is routed, sealed and
-filled. The whole sign-off run signoff-6 (commit 37e3616) passes every
-check but DRC, whose verdict is given below and in signoff/pending.
+filled. The whole sign-off runs signoff-6 (commit 37e3616) and signoff-7
+(`make signoff` from a clean checkout of 18fea22) pass every check but
+DRC, which has no verdict yet: the kit's extra deck 0 and its latch-up
+deck had not ended in either run (see Open items).
 Setup, which missed by 7 ps in signoff-4, is met by 0.123 ns after the
 ECO stage's sizing (signoff-5 and signoff-6).
 
@@ -46,8 +48,8 @@ estimates.
 | mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95% (2 survivors) | afde3e9, bench of 37e3616, signoff-6 |
 | cells, synthesis | about 31,000 (estimate), ceiling 62,000 | 56,833 with buffers | afde3e9, signoff-4 |
 | core utilization after routing | <= 52% | 34.3% (cells and SRAMs) | afde3e9, signoff-4 |
-| setup, every mode, slow corner with OCV | >= 0 | +0.123 ns (func and bist) | afde3e9, flow of 7804ba1, signoff-6 |
-| hold, every mode, slow and fast | >= 0 | +0.117 ns (shift, fast corner) | afde3e9, flow of 7804ba1, signoff-6 |
+| setup, every mode, slow corner with OCV | >= 0 | +0.123 ns (func and bist) | afde3e9, flow of 7804ba1, signoff-6 and signoff-7 |
+| hold, every mode, slow and fast | >= 0 | +0.117 ns (shift, fast corner) | afde3e9, flow of 7804ba1, signoff-6 and signoff-7 |
 | slew, capacitance and fanout | Liberty and SDC limits | met in every mode and corner | afde3e9, flow of 7804ba1, signoff-6 |
 | clock insertion from the pad, routed | <= 3.5 ns | 2.786 ns | afde3e9, flow of 7804ba1, checks-6 |
 | clock skew, routed | <= 0.6 ns | 0.384 ns | afde3e9, flow of 7804ba1, checks-6 |
@@ -56,8 +58,8 @@ estimates.
 | the same without the pads | virus > workload | +1.79 mW (92.66 against 90.87 mW) | afde3e9, bench of d92fea7, checks-6 |
 | scan shift through every chain | 16 chains pass | 16 of 16, 6,766 flops, routed netlist | afde3e9, flow of 7804ba1, checks-6 |
 | no unknown control output after reset | none | none | afde3e9, checks-6 |
-| LVS of the GDS | clean | clean, 20 items | afde3e9, signoff-6 |
-| DRC of the GDS | clean | no verdict yet: signoff-6 decks running; signoff-5 failed Metal2 density in 3 windows (23.2 to 24.1%) | afde3e9, signoff-5 and signoff-6 |
+| LVS of the GDS | clean | clean, 20 items | afde3e9, signoff-6 and signoff-7 |
+| DRC of the GDS | clean | no verdict: density, front-end, well, back-end and extra decks 1, 2, 3, 5 clean; extra deck 0 and latch-up deck not ended | afde3e9, fill of 18fea22, signoff-7 |
 | memory BIST on the final netlist | pass | pass, from three random starts and from all ones | afde3e9, signoff-6 |
 
 Sign-off run signoff-6 is the whole command, in every mode at every
@@ -65,7 +67,9 @@ corner, on the routed, sealed and filled chip after the ECO stage
 (runs/signoff.rst). Run checks-6 is the project's own scripts on the same
 database with the flow's extraction, and the IR hot spots come from
 signoff-6's ir folder (runs/ir_hotspots.rst). The power figures of
-sign-off and of checks-6 both use the virus of 20,000 bins.
+sign-off and of checks-6 both use the virus of 20,000 bins. Run
+signoff-7 is the same command run by `make signoff` from a clean checkout
+of 18fea22, whose only change to the chip is the gate poly fill.
 
 ## Building and testing
 
@@ -101,15 +105,23 @@ The design is flat, so there is no flat-timing script across levels.
 
 Every item that the sign-off command fails is listed in signoff/pending.
 
-- DRC. Run signoff-5 failed the Metal2 density of three 800 um windows
-  over the SRAM rows (M2Fil.h, 23.2 to 24.1% against 25%) and found
-  nothing else in the decks that ended. The fill of 37e3616 gives those
-  windows 26.2% by the project's own measurement. Run signoff-6 reads
-  that fill, and its NWell, latch-up and other extra decks of the kit had
-  not ended when this was written.
-- `make signoff` has not yet run from a clean checkout from end to end.
-  The stages were run one by one on this build, and runs signoff-5 and
-  signoff-6 read their results.
+- DRC has no verdict. Run signoff-5 failed the Metal2 density of three
+  800 um windows over the SRAM rows, which the Metal2 fill of 37e3616
+  mends (44.28% in signoff-6 and signoff-7, every window above 25%). The
+  extra deck 0 of the kit, run alone on signoff-6's GDS, found 24,241
+  GFil.j markers (gate poly fill ending on active fill), which the fill of
+  18fea22 removes: the deck's filler rules run alone find none on
+  signoff-7's GDS. The whole extra deck 0 and the latch-up deck, which
+  sign-off runs flat on one thread, had not ended after 2.5 hours in
+  signoff-6 (the machine was shut down) nor after more than 3.5 hours
+  in signoff-7, so neither run has a verdict and no DRC item stands in
+  signoff/pending. runs/signoff.rst gives both runs.
+- `make signoff` ran from a clean checkout of 18fea22 (run signoff-7):
+  the flow rebuilt every result in 88 minutes and the sign-off command
+  passed every check that ended. It has not completed end to end, since
+  the command's two longest DRC decks had not ended, and the project's
+  checks that follow the command in the target did not start; run
+  checks-6 ran them on the same final database.
 - The virus draws more than the workload without the pads by 2.0% only.
   The power tool weighs the SRAMs' conditional clock energy by independent
   pin probabilities, so accesses spread over twelve candidate SRAMs count
