@@ -36,7 +36,8 @@ signoff-5  7804ba1   whole, after eco-2  +0.123     0          0.117   \-       
 checks-6   d92fea7   project's scripts   \-         \-         \-      \-        \-     \-               README.md
 signoff-6  37e3616   whole, Metal2 fill  +0.123     0          0.117   \-        \-     34.3% util.      signoff.rst
 clean-1    5a5452e   flow, clean clone   \-         \-         \-      \-        \-     \-               signoff.rst
-signoff-7  18fea22   whole, clean build  +0.123     0          0.117   \-        \-     34.3% util.      signoff.rst
+signoff-7  18fea22   whole, clean build  +0.123     0          0.117   \-        0      34.3% util.      signoff.rst
+record-1   18fea22   record, 10 checks   +0.123     0          0.117   \-        \-     34.3% util.      signoff.rst
 =========  ========  ==================  =========  =========  ======  ========  =====  ===============  =====================
 
 (a) A trial global route of the place-1 netlist, not of place-2.
@@ -60,6 +61,8 @@ that the run used. The RTL is that of afde3e9 throughout. Runs eco-2 to
 signoff-6 start from the post-route database of flow-3, and the chip fill
 of signoff-6 is that of 37e3616. Runs clean-1 and signoff-7 rebuild every
 stage from a clean checkout through `make signoff`; signoff-7's chip fill
-is that of 18fea22. The DRC column of signoff-6 and signoff-7 is empty
-because two of the kit's decks had not ended (signoff.rst).
+is that of 18fea22. The DRC column of signoff-6 is empty because the
+kit's extra deck 0 and latch-up deck had not ended when the machine was
+shut down; signoff-7 gives 0 counted markers. Run record-1 wrote
+runs/signoff.csv from the build of signoff-7.
 

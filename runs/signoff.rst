@@ -312,9 +312,52 @@ The kit's density deck is clean, with the chip at 35.99% active, 17.03%
 gate poly and 44.28% Metal2. The front-end, well, back-end and extra decks
 1, 2, 3 and 5 ended by 05:43 with no counted marker; the back-end deck's
 1,207 markers are all Pad.fR, the kit's bond pad against its I/O cell,
-which sign-off notes and does not count. The extra deck 0 and the
-latch-up deck of extra deck 4, each flat on one thread, started at 05:06
-and had not ended at 08:50, so the command had given no verdict, and the
-project's checks that the target runs after it had not started. The same
-two decks, run outside sign-off in deep mode on four threads on the GDS
-that sign-off checked, had not ended either.
+which sign-off notes and does not count. The extra deck 0, flat on one
+thread, started at 05:06 and ended at 08:30 (12,230 s) with no marker in
+any of its rules, GFil.j included::
+
+  Number of DRC errors for maximum rule set: 0
+  KLayout DRC run for maximum ruleSet completed in 12230.27 seconds
+
+The latch-up deck of extra deck 4 ended at about 08:45, and the command
+closed::
+
+  PASS  drc          3 of 3 items passed, 13569 s
+          note: not counted: 1207 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for roc_chip: run once with --record, and commit it
+  SIGNOFF FAIL roc_chip (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The record check, new in this version of the command, holds the run's
+main figures within 2% of runs/signoff.csv, which the command writes with
+`--record`. The project had no such file. The extra deck 0 run outside
+sign-off in deep mode on four threads, on the GDS that sign-off checked,
+also found no marker (2,836 s).
+
+The project's checks that the target runs after the command, on the same
+clean build: the four-state reset check passes and fails its copy without
+the out_valid reset; the clock tree check passes and fails a limit below
+its insertion delay; scan shift passes all 16 chains and fails the broken
+copy on chains 3, 5 and 12; the virus draws 118.82 mW against the
+workload's 110.87 mW (92.66 against 90.87 mW without the pads) and the
+check fails with the two runs swapped; the IR hot spots pass at 0.646%
+on VDD and fail the copy with a low VDD pin and a broken VSS line. The
+clock tree check reads an insertion delay of 2.786 ns and a skew of
+0.384 ns. Every script passed, and the target then failed on the
+command's verdict, as it is written to::
+
+  make: *** [Makefile:225: signoff] Error 1
+
+record-1 (the command's record of figures, on the build of signoff-7)
+---------------------------------------------------------------------
+
+`signoff run signoff/roc_chip.toml --only design,size,placement,bench,
+routing,power,slack,constrained,exceptions,ir --record` on the build of
+signoff-7 passed its ten checks in 5 minutes 41 seconds and wrote
+runs/signoff.csv::
+
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+Its figures equal those of signoff-7 (setup slack 0.123066 ns, hold slack
+0.11659 ns, power 118.176 mW, 56,833 cells, wire length 3.20073 m). The
+file is the command's output and is committed as written.

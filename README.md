@@ -21,10 +21,13 @@ interface (`doc/interface.rst`) and the review table
 
 The design is not signed off. The RTL is frozen at commit afde3e9 (see
 the specification's RTL freeze section). The chip is routed, sealed and
-filled. The whole sign-off runs signoff-6 (commit 37e3616) and signoff-7
-(`make signoff` from a clean checkout of 18fea22) pass every check but
-DRC, which has no verdict yet: the kit's extra deck 0 and its latch-up
-deck had not ended in either run (see Open items).
+filled. The whole sign-off run signoff-7, `make signoff` from a clean
+checkout of 18fea22, passes 29 checks, DRC and LVS among them, and fails
+one: `record`, since runs/signoff.csv, the command's record of the main
+figures, did not exist yet. Run record-1 wrote that file with `--record`
+from the same build, with the same figures. No whole run has read it
+yet, so the verdict of the command is still SIGNOFF FAIL (see Open
+items).
 Setup, which missed by 7 ps in signoff-4, is met by 0.123 ns after the
 ECO stage's sizing (signoff-5 and signoff-6).
 
@@ -59,7 +62,7 @@ estimates.
 | scan shift through every chain | 16 chains pass | 16 of 16, 6,766 flops, routed netlist | afde3e9, flow of 7804ba1, checks-6 |
 | no unknown control output after reset | none | none | afde3e9, checks-6 |
 | LVS of the GDS | clean | clean, 20 items | afde3e9, signoff-6 and signoff-7 |
-| DRC of the GDS | clean | no verdict: density, front-end, well, back-end and extra decks 1, 2, 3, 5 clean; extra deck 0 and latch-up deck not ended | afde3e9, fill of 18fea22, signoff-7 |
+| DRC of the GDS | clean | clean, every deck with the extra rules (1,207 Pad.fR markers of the kit's bond pads, which sign-off does not count) | afde3e9, fill of 18fea22, signoff-7 |
 | memory BIST on the final netlist | pass | pass, from three random starts and from all ones | afde3e9, signoff-6 |
 
 Sign-off run signoff-6 is the whole command, in every mode at every
@@ -99,29 +102,36 @@ the project's own scripts on the final database: the four-state reset
 check, the clock tree, scan shift, virus power and IR hot spots, each with
 its failing case. It fails when the command or any script fails.
 
+runs/signoff.csv is the sign-off command's record of the main figures,
+written by `signoff run signoff/roc_chip.toml --record` (run record-1)
+and committed as written. The command's `record` check holds every whole
+run within 2% of it, so a change that moves those figures is recorded
+again in the same commit.
+
 The design is flat, so there is no flat-timing script across levels.
 
 ## Open items
 
 Every item that the sign-off command fails is listed in signoff/pending.
 
-- DRC has no verdict. Run signoff-5 failed the Metal2 density of three
-  800 um windows over the SRAM rows, which the Metal2 fill of 37e3616
-  mends (44.28% in signoff-6 and signoff-7, every window above 25%). The
-  extra deck 0 of the kit, run alone on signoff-6's GDS, found 24,241
-  GFil.j markers (gate poly fill ending on active fill), which the fill of
-  18fea22 removes: the deck's filler rules run alone find none on
-  signoff-7's GDS. The whole extra deck 0 and the latch-up deck, which
-  sign-off runs flat on one thread, had not ended after 2.5 hours in
-  signoff-6 (the machine was shut down) nor after more than 3.5 hours
-  in signoff-7, so neither run has a verdict and no DRC item stands in
-  signoff/pending. runs/signoff.rst gives both runs.
+- The sign-off command's `record` check failed in signoff-7, the first
+  whole run under a command that has it: runs/signoff.csv had no row for
+  roc_chip. Run record-1 (`signoff run --only design,size,placement,
+  bench,routing,power,slack,constrained,exceptions,ir --record` on the
+  build of signoff-7) wrote its 16 figures, which equal signoff-7's. A
+  whole run that compares them has not been made yet, so the design is
+  not signed off.
+- DRC took 3.8 hours in signoff-7: the kit's extra deck 0 and its
+  latch-up deck run flat on one thread (3.4 and 3.8 hours). In signoff-6
+  they had not ended when the machine was shut down. In signoff-7 every
+  deck is clean; the extra deck 0 of signoff-6's GDS had found 24,241
+  GFil.j markers (gate poly fill ending on active fill), which the fill
+  of 18fea22 removes.
 - `make signoff` ran from a clean checkout of 18fea22 (run signoff-7):
-  the flow rebuilt every result in 88 minutes and the sign-off command
-  passed every check that ended. It has not completed end to end, since
-  the command's two longest DRC decks had not ended, and the project's
-  checks that follow the command in the target did not start; run
-  checks-6 ran them on the same final database.
+  the flow rebuilt every result in 88 minutes, the command ran whole, and
+  every one of the project's checks passed on that build and failed its
+  bad case. The target failed on the command's verdict (the record check
+  above). runs/signoff.rst gives both.
 - The virus draws more than the workload without the pads by 2.0% only.
   The power tool weighs the SRAMs' conditional clock energy by independent
   pin probabilities, so accesses spread over twelve candidate SRAMs count
