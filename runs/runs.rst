@@ -38,6 +38,7 @@ signoff-6  37e3616   whole, Metal2 fill  +0.123     0          0.117   \-       
 clean-1    5a5452e   flow, clean clone   \-         \-         \-      \-        \-     \-               signoff.rst
 signoff-7  18fea22   whole, clean build  +0.123     0          0.117   \-        0      34.3% util.      signoff.rst
 record-1   18fea22   record, 10 checks   +0.123     0          0.117   \-        \-     34.3% util.      signoff.rst
+record-2   18fea22   record compared     +0.123     0          0.117   \-        \-     34.3% util.      signoff.rst
 =========  ========  ==================  =========  =========  ======  ========  =====  ===============  =====================
 
 (a) A trial global route of the place-1 netlist, not of place-2.
@@ -64,5 +65,6 @@ stage from a clean checkout through `make signoff`; signoff-7's chip fill
 is that of 18fea22. The DRC column of signoff-6 is empty because the
 kit's extra deck 0 and latch-up deck had not ended when the machine was
 shut down; signoff-7 gives 0 counted markers. Run record-1 wrote
-runs/signoff.csv from the build of signoff-7.
+runs/signoff.csv from the build of signoff-7, and run record-2 compared
+the same build with it.
 

@@ -249,9 +249,9 @@ is 0.646% on VDD and 0.505% on VSS. LVS passed in 20 items (1328 s).
 The density deck is clean (Metal2 44.28% of the chip, every window above
 25%), and so are the front-end, well and back-end decks but for the pad
 exits that sign-off does not count, and the extra decks 1, 2, 3 and 5.
-The extra deck 0 (flat, one thread, started at 01:03) and the latch-up deck of extra deck 4 had not ended when the
-machine was shut down at about 03:30, and the run ended with them, so
-signoff-6 gave no verdict.
+The extra deck 0 (flat, one thread, started at 01:03) and the latch-up
+deck of extra deck 4 had not ended when the machine was shut down at
+about 03:30, and the run ended with them, so signoff-6 gave no verdict.
 
 A run of the same extra0 deck outside sign-off (deep mode, four threads,
 48 minutes) on this GDS found one rule broken::
@@ -261,9 +261,9 @@ A run of the same extra0 deck outside sign-off (deep mode, four threads,
 The chip fill placed its gate poly bars (5.0 by 2.0 um on a 6 by 3 um
 grid) and its active squares (4.4 um on a 5 um grid) independently, so
 most bars crossed an active square and ended inside it or less than
-0.18 um beyond it. The fill of commit 18fea22 puts a 4.0 um poly square inside
-every active square, 0.2 um from its edges, in one fill cell, so no
-active edge lies under poly. The deck's filler rules (AFil.a to AFil.i
+0.18 um beyond it. The fill of commit 18fea22 puts a 4.0 um poly square
+inside every active square, 0.2 um from its edges, in one fill cell, so
+no active edge lies under poly. The deck's filler rules (AFil.a to AFil.i
 and GFil.a to GFil.j), cut from the generated extra0 deck with its own
 preamble and run alone in deep mode, found no marker on the GDS of run
 signoff-7, which holds that fill, and 24,241 GFil.j markers, the count
@@ -294,8 +294,8 @@ signoff-7 (make signoff from a clean checkout of 18fea22)
 `make signoff NUM_CORES=8` ran in a fresh clone of commit 18fea22 with an
 empty build folder. The flow rebuilt every stage to the sealed and filled
 GDS in 88 minutes (03:31 to 04:59), and the target then started the whole
-sign-off command, in every mode at every corner. Every check but DRC
-passed, with the figures of signoff-6::
+sign-off command, in every mode at every corner. Every check but DRC and
+record had passed within 23 minutes, with the figures of signoff-6::
 
   PASS  slack        63 of 63 items passed, 180 s
   PASS  gatesim      20 of 20 items passed, 334 s
@@ -361,3 +361,19 @@ runs/signoff.csv::
 Its figures equal those of signoff-7 (setup slack 0.123066 ns, hold slack
 0.11659 ns, power 118.176 mW, 56,833 cells, wire length 3.20073 m). The
 file is the command's output and is committed as written.
+
+record-2 (the record check against runs/signoff.csv, build of signoff-7)
+------------------------------------------------------------------------
+
+The same ten checks with the record check, `--only design,size,
+placement,bench,routing,power,slack,constrained,exceptions,ir,record`,
+on the build of signoff-7 with runs/signoff.csv of record-1 and a
+pending row `roc_chip:record` for signoff-7's failure, in 6 minutes::
+
+  FAIL  record       17 of 18 items passed, 0 s
+          fail pending/*: nothing fails under the pending row roc_chip:record: remove the row
+
+Every figure lies within its 2% of the file; the one failed item is the
+pending row itself, which the command holds stale. The row is removed
+and signoff/pending is empty again. This run is partial, so it is no
+sign-off verdict.

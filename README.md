@@ -25,9 +25,10 @@ filled. The whole sign-off run signoff-7, `make signoff` from a clean
 checkout of 18fea22, passes 29 checks, DRC and LVS among them, and fails
 one: `record`, since runs/signoff.csv, the command's record of the main
 figures, did not exist yet. Run record-1 wrote that file with `--record`
-from the same build, with the same figures. No whole run has read it
-yet, so the verdict of the command is still SIGNOFF FAIL (see Open
-items).
+from the same build, with the same figures, and run record-2, the ten
+checks that give those figures with the record check, passes it on the
+same build. No whole run has read the file yet, so the last whole verdict
+is still SIGNOFF FAIL (see Open items).
 Setup, which missed by 7 ps in signoff-4, is met by 0.123 ns after the
 ECO stage's sizing (signoff-5 and signoff-6).
 
@@ -64,6 +65,7 @@ estimates.
 | LVS of the GDS | clean | clean, 20 items | afde3e9, signoff-6 and signoff-7 |
 | DRC of the GDS | clean | clean, every deck with the extra rules (1,207 Pad.fR markers of the kit's bond pads, which sign-off does not count) | afde3e9, fill of 18fea22, signoff-7 |
 | memory BIST on the final netlist | pass | pass, from three random starts and from all ones | afde3e9, signoff-6 |
+| whole sign-off command, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL in signoff-7: 29 checks pass, record fails for want of runs/signoff.csv; with the file, record passes its 16 figures in record-2 (partial run) | afde3e9, 18fea22, signoff-7 and record-2 |
 
 Sign-off run signoff-6 is the whole command, in every mode at every
 corner, on the routed, sealed and filled chip after the ECO stage
@@ -118,9 +120,12 @@ Every item that the sign-off command fails is listed in signoff/pending.
   whole run under a command that has it: runs/signoff.csv had no row for
   roc_chip. Run record-1 (`signoff run --only design,size,placement,
   bench,routing,power,slack,constrained,exceptions,ir --record` on the
-  build of signoff-7) wrote its 16 figures, which equal signoff-7's. A
-  whole run that compares them has not been made yet, so the design is
-  not signed off.
+  build of signoff-7) wrote its 16 figures, which equal signoff-7's, and
+  run record-2 (the same checks with record) passes all of them. A whole
+  run that gives SIGNOFF PASS has not been made yet, so the design is not
+  signed off. No row stands in signoff/pending for it, since the command
+  fails a row under which nothing fails (record-2 showed this for a row
+  roc_chip:record).
 - DRC took 3.8 hours in signoff-7: the kit's extra deck 0 and its
   latch-up deck run flat on one thread (3.4 and 3.8 hours). In signoff-6
   they had not ended when the machine was shut down. In signoff-7 every
