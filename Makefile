@@ -1,5 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+# the flow's thread count, pinned: the results in runs/ are from 8 threads
+NUM_CORES ?= 8
 FLOW_VARIANT ?= base
 OPENROAD ?= openroad
 

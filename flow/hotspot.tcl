@@ -55,6 +55,14 @@ set stacks 0
 set macro_vias 0
 set skipped 0
 set strap_count 0
+set straps_cut 0
+set straps_dropped 0
+# the straps keep twice the layer's spacing from every supply shape that
+# was there before them, such as the pads' feeds into the ring
+foreach layer {TopMetal1 TopMetal2} {
+    set shapes($layer) [roc_layer_shapes $block $layer]
+    set clearance($layer) [expr {2 * [[$tech findLayer $layer] getSpacing]}]
+}
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set wire [lindex [$net getSWires] 0]
@@ -62,30 +70,14 @@ foreach net_name {VDD VSS} {
     set horizontal [roc_stripes $net TopMetal2 horizontal]
     set offset [expr {round(12.6 * $dbu)}]
 
-    set new_vertical {}
-    foreach box $vertical {
-        lassign $box x0 y0 x1 y1
-        set center [expr {($x0 + $x1) / 2 + $offset}]
-        if {$center < [lindex $x_span 0] || $center > [lindex $x_span 1]} {
-            continue
-        }
-        set half [expr {($x1 - $x0) / 2}]
-        set strap [list [expr {$center - $half}] $y0 [expr {$center + $half}] $y1]
-        odb::dbSBox_create $wire [$tech findLayer TopMetal1] {*}$strap STRIPE
-        lappend new_vertical $strap
-    }
-    set new_horizontal {}
-    foreach box $horizontal {
-        lassign $box x0 y0 x1 y1
-        set center [expr {($y0 + $y1) / 2 + $offset}]
-        if {$center < [lindex $y_span 0] || $center > [lindex $y_span 1]} {
-            continue
-        }
-        set half [expr {($y1 - $y0) / 2}]
-        set strap [list $x0 [expr {$center - $half}] $x1 [expr {$center + $half}]]
-        odb::dbSBox_create $wire [$tech findLayer TopMetal2] {*}$strap STRIPE
-        lappend new_horizontal $strap
-    }
+    lassign [roc_add_straps $wire TopMetal1 $vertical y $x_span $offset $shapes(TopMetal1) $clearance(TopMetal1) \
+        [concat $horizontal [roc_stripes $net TopMetal2 ring]]] new_vertical cut dropped
+    incr straps_cut $cut
+    incr straps_dropped $dropped
+    lassign [roc_add_straps $wire TopMetal2 $horizontal x $y_span $offset $shapes(TopMetal2) $clearance(TopMetal2) \
+        [concat $vertical [roc_stripes $net TopMetal1 ring]]] new_horizontal cut dropped
+    incr straps_cut $cut
+    incr straps_dropped $dropped
     incr strap_count [expr {[llength $new_vertical] + [llength $new_horizontal]}]
     utl::info FLW 93 "$net_name: [llength $new_vertical] TopMetal1 and [llength $new_horizontal] TopMetal2 straps"
 
@@ -144,7 +136,7 @@ foreach net_name {VDD VSS} {
         }
     }
 }
-utl::info FLW 95 "$strap_count straps, $stacks via stacks to metal1, $skipped stack sites left for signal wires, $macro_vias TopVia1 arrays onto sram straps"
+utl::info FLW 95 "$strap_count straps ($straps_cut cut back, $straps_dropped left out), $stacks via stacks to metal1, $skipped stack sites left for signal wires, $macro_vias TopVia1 arrays onto sram straps"
 utl::info FLW 105 "$channel_stacks via stacks in the channel between the candidate srams, [format %.1f [expr {($channel_high - $channel_low) / double($dbu)}]] um high, each with a metal5 pad of 3 um across two tracks; no metal5 strap is added"
 
 # clock buffers that mark the spots

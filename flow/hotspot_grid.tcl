@@ -86,6 +86,120 @@ proc ::roc_overlap {a b} {
     return [list $x0 $y0 $x1 $y1]
 }
 
+# every supply shape on a layer, of either net: stripes, ring sides and
+# the pads' feeds into the ring
+proc ::roc_layer_shapes {block layer} {
+    set shapes {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+                    lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    return $shapes
+}
+
+# a strap kept clear of the layer's other shapes
+# along is the strap's long axis, x or y. A shape within the clearance of
+# the strap cuts it back from the nearer end; the strap then ends on the
+# outer edges of the stripes of its net that it still crosses (crossed, on
+# the layer below or above), so that each end meets a whole via array.
+# Returns the strap, cut or not, or "" where no such stripe is left.
+proc ::roc_clear_strap {strap along shapes clearance crossed} {
+    set lo_i [expr {$along eq "y" ? 1 : 0}]
+    set hi_i [expr {$lo_i + 2}]
+    lassign $strap sx0 sy0 sx1 sy1
+    set lo [lindex $strap $lo_i]
+    set hi [lindex $strap $hi_i]
+    set mid [expr {($lo + $hi) / 2}]
+    set cut 0
+    foreach shape $shapes {
+        lassign $shape x0 y0 x1 y1
+        if {$x0 >= $sx1 + $clearance || $x1 <= $sx0 - $clearance || $y0 >= $sy1 + $clearance || $y1 <= $sy0 - $clearance} {
+            continue
+        }
+        set c0 [lindex $shape $lo_i]
+        set c1 [lindex $shape $hi_i]
+        if {$c0 + $c1 < 2 * $mid} {
+            set lo [expr {max($lo, $c1 + $clearance)}]
+        } else {
+            set hi [expr {min($hi, $c0 - $clearance)}]
+        }
+        set cut 1
+    }
+    if {!$cut} {
+        return $strap
+    }
+    set end_lo ""
+    set end_hi ""
+    foreach stripe $crossed {
+        set c0 [lindex $stripe $lo_i]
+        set c1 [lindex $stripe $hi_i]
+        if {$c0 >= $lo && $c1 <= $hi} {
+            if {$end_lo eq "" || $c0 < $end_lo} {
+                set end_lo $c0
+            }
+            if {$end_hi eq "" || $c1 > $end_hi} {
+                set end_hi $c1
+            }
+        }
+    }
+    if {$end_lo eq "" || $end_lo >= $end_hi} {
+        return ""
+    }
+    lset strap $lo_i $end_lo
+    lset strap $hi_i $end_hi
+    return $strap
+}
+
+# new straps of a net on one layer
+# each sits offset beside one of the net's stripes (along is their long
+# axis) whose centre then falls within span, at the stripe's width, so that
+# the grid's own via arrays serve it. shapes are the layer's supply shapes
+# before the stage, which the straps keep clear of by the clearance.
+# Returns the straps made, and the counts cut back and left out.
+proc ::roc_add_straps {wire layer stripes along span offset shapes clearance crossed} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set lo_i [expr {$along eq "y" ? 0 : 1}]
+    set hi_i [expr {$lo_i + 2}]
+    set made {}
+    set cut 0
+    set dropped 0
+    foreach stripe $stripes {
+        set c0 [lindex $stripe $lo_i]
+        set c1 [lindex $stripe $hi_i]
+        set center [expr {($c0 + $c1) / 2 + $offset}]
+        if {$center < [lindex $span 0] || $center > [lindex $span 1]} {
+            continue
+        }
+        set half [expr {($c1 - $c0) / 2}]
+        set strap $stripe
+        lset strap $lo_i [expr {$center - $half}]
+        lset strap $hi_i [expr {$center + $half}]
+        set clear [roc_clear_strap $strap $along $shapes $clearance $crossed]
+        set at [format %.2f [expr {$center / double($dbu)}]]
+        if {$clear eq ""} {
+            utl::info FLW 108 "[[$wire getNet] getName] $layer strap at $at um left out: no stripe of its net is clear of the other shapes"
+            incr dropped
+            continue
+        }
+        if {$clear ne $strap} {
+            set ends [lmap i [list [expr {1 - $lo_i}] [expr {3 - $lo_i}]] {format %.2f [expr {[lindex $clear $i] / double($dbu)}]}]
+            utl::info FLW 107 "[[$wire getNet] getName] $layer strap at $at um cut back to $ends um, clear of a shape within [format %.2f [expr {$clearance / double($dbu)}]] um"
+            incr cut
+        }
+        odb::dbSBox_create $wire [[ord::get_db_tech] findLayer $layer] {*}$clear STRIPE
+        lappend made $clear
+    }
+    return [list $made $cut $dropped]
+}
+
 # one of the grid's own via arrays, found by its level and footprint
 proc ::roc_find_via {block level dx dy} {
     foreach via [$block getVias] {

@@ -2,7 +2,8 @@ VIEWS ?= $(CURDIR)/build/views
 FINAL_ODB ?= $(HOTSPOT)/6_final.odb
 FINAL_GDS ?= $(HOTSPOT)/6_final.gds
 SIGNOFF_DIR ?= $(CURDIR)/build/signoff
-IR_MAP_DIR ?= runs
+# the maps that make ir-maps draws from this build's before and after runs
+IR_MAP_DIR ?= $(HOTSPOTS)/maps
 
 .PHONY: views views-build views-cases
 
@@ -123,6 +124,8 @@ views-build: bist-final
 	cp $(FINAL_GDS) $(VIEWS)/gds/roc_chip.gds
 
 	cp runs/ir_hotspots.rst $(VIEWS)/ir/
+	test -s $(HOTSPOTS)/hotspots.rst || { echo "views: no $(HOTSPOTS)/hotspots.rst (make check-hotspots)"; exit 1; }
+	cp $(HOTSPOTS)/hotspots.rst $(VIEWS)/ir/ir_hotspots_table.rst
 	ls $(IR_MAP_DIR)/ir_map_*.png > /dev/null 2>&1 || { echo "views: no $(IR_MAP_DIR)/ir_map_*.png"; exit 1; }
 	cp $(IR_MAP_DIR)/ir_map_*.png $(VIEWS)/ir/
 	cp $(VIEW_RAILS:%=$(SIGNOFF_DIR)/ir/%.voltage.csv) $(VIEWS)/ir/
@@ -234,8 +237,10 @@ timing/MODE/CORNER/summary.rpt, setup.rpt, hold.rpt, electrical.rpt
     scripts/views_timing.tcl, one session per mode and corner, from the corner's Liberty below,
     $(FINAL_ODB), the corner's SPEF and constraints/MODE.sdc
 
-ir/ir_hotspots.rst, ir/ir_map_*.png
-    copies of runs/ir_hotspots.rst and $(IR_MAP_DIR)/ir_map_*.png
+ir/ir_hotspots.rst, ir/ir_hotspots_table.rst, ir/ir_map_*.png
+    the hot-spot record (a copy of runs/ir_hotspots.rst), and this build's
+    own spot table and maps: $(HOTSPOTS)/hotspots.rst, written by make
+    check-hotspots, and $(IR_MAP_DIR)/ir_map_*.png, drawn by make ir-maps
 
 ir/VDD.voltage.csv, ir/VSS.voltage.csv
     copies of sign-off's static drop results in $(SIGNOFF_DIR)/ir

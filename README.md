@@ -155,7 +155,7 @@ made it. None of the views is committed.
 | LEF abstract, bond pads as pins | lef/roc_chip.lef |
 | Liberty timing model per corner, func mode | lib/roc_chip_CORNER.lib |
 | timing reports per mode and corner, 5% OCV | timing/MODE/CORNER/summary.rpt, setup.rpt, hold.rpt, electrical.rpt |
-| IR maps, hot-spot record and sign-off's rail voltages | ir/ir_map_*.png, ir/ir_hotspots.rst, ir/VDD.voltage.csv, ir/VSS.voltage.csv |
+| IR maps, hot-spot record and sign-off's rail voltages | ir/ir_map_*.png (this build's, from `make ir-maps`), ir/ir_hotspots.rst, ir/ir_hotspots_table.rst (this build's, from `make check-hotspots`), ir/VDD.voltage.csv, ir/VSS.voltage.csv |
 | memory BIST on the final netlist | bist/bist_final.log |
 
 The timing reports read the flow's copy of the standard-cell Liberty, as
