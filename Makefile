@@ -13,7 +13,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 SLOW_LIBS = $(shell $(ORFS) -s print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')
 MODES = func shift bist
 
-.PHONY: ci bench early signoff synth floorplan place check-place check-place-cases check-floorplan cts check-clock-tree grt route gds post-route eco ir-before hotspot hotspot-stage layout-picture
+.PHONY: ci bench early signoff release synth floorplan place check-place check-place-cases check-floorplan cts check-clock-tree grt route gds post-route eco ir-before hotspot hotspot-stage layout-picture
 
 # cell count, with and without the buffers that synthesis leaves and the
 # floorplan stage removes
@@ -247,19 +247,31 @@ early: place
 # the test command of continuous integration
 ci: bench check-reset-x check-reset-x-cases synth early check-place-cases check-floorplan check-scan-cases
 
-# the whole sign-off from a clean build, then the project's own checks on
-# the final database. The command's verdict is kept, so that a failure of
-# either fails the target.
+# the whole sign-off from a clean build, and the project's own checks on
+# the final database. The command runs in the background while the checks
+# that don't read its results run; those that do (the IR limit, the
+# hot-spot comparison, the maps and the views) follow it. The command's
+# verdict is kept, so that a failure of either fails the target.
 FINAL = POWER_ODB=$(HOTSPOT)/6_final.odb POWER_SPEF=$(HOTSPOT)/6_final.spef SCAN_ODB=$(HOTSPOT)/6_final.odb
 
 signoff: hotspot
 	mkdir -p build
-	$(SIGNOFF) --out build/signoff > build/signoff.log 2>&1; echo $$? > build/signoff.status
-	tail -4 build/signoff.log
+	{ $(SIGNOFF) --out build/signoff > build/signoff.log 2>&1; echo $$? > build/signoff.status; } & \
 	$(MAKE) $(FINAL) check-reset-x check-reset-x-cases check-clock-tree check-scan check-scan-cases \
-	    check-power check-power-cases check-ir check-ir-cases check-hotspots check-hotspots-cases ir-maps \
-	    bist-final-cases views
+	    check-power check-power-cases check-hotspots-cases bist-final-cases; checks=$$?; \
+	wait; \
+	tail -4 build/signoff.log; \
+	test $$checks = 0
+	$(MAKE) $(FINAL) check-ir check-ir-cases check-hotspots ir-maps views
 	test "$$(cat build/signoff.status)" = 0
+
+# the release bars on the chip that make signoff builds, beside or after it
+release:
+	mkdir -p build
+	$(SIGNOFF) --release --out build/signoff-release > build/signoff-release.log 2>&1; \
+	    echo $$? > build/signoff-release.status
+	tail -4 build/signoff-release.log
+	test "$$(cat build/signoff-release.status)" = 0
 
 # the project's own checks, the hand-off views and the studies outside CI
 include scripts/checks.mk

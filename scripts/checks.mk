@@ -135,10 +135,13 @@ check-ir:
 	grep -q '^ir_hotspots: PASS' $(CHECKS)/ir/hotspots.txt
 
 # a copy with one VDD pin 30 mV low and one VSS line cut short
+# the low pin is the first of a cell other than a filler, which the script
+# leaves out
 check-ir-cases:
 	rm -rf $(CHECKS)/cases/ir
 	mkdir -p $(CHECKS)/cases/ir
-	awk -F, -v OFS=, 'NR == 2 { $$6 = 1.17 } { print }' $(IR_DIR)/VDD.voltage.csv > $(CHECKS)/cases/ir/VDD.voltage.csv
+	awk -F, -v OFS=, 'FNR > 1 && !low && $$1 !~ /^FILLER_/ { $$6 = 1.17; low = 1 } { print }' \
+	    $(IR_DIR)/VDD.voltage.csv > $(CHECKS)/cases/ir/VDD.voltage.csv
 	awk 'NR == 3 { print "broken,VSS"; next } { print }' $(IR_DIR)/VSS.voltage.csv > $(CHECKS)/cases/ir/VSS.voltage.csv
 	! python3 scripts/ir_hotspots.py --ir $(CHECKS)/cases/ir > $(CHECKS)/cases/ir/hotspots.txt
 	cat $(CHECKS)/cases/ir/hotspots.txt

@@ -47,7 +47,7 @@ VIEW_FILES = INDEX.txt gds/roc_chip.gds netlist/roc_chip.v netlist/roc_chip_pg.v
     $(VIEW_CORNERS:%=spef/roc_chip_%_openrcx.spef) $(VIEW_CORNERS:%=lib/roc_chip_%.lib) \
     $(VIEW_SDC:%=sdc/constraints/%.sdc) \
     $(foreach reports,$(VIEW_REPORTS),$(foreach report,summary setup hold electrical,$(reports)/$(report).rpt)) \
-    ir/ir_hotspots.rst $(VIEW_RAILS:%=ir/%.voltage.csv) bist/bist_final.log
+    ir/ir_hotspots.rst ir/ir_hotspots_table.rst $(VIEW_RAILS:%=ir/%.voltage.csv) bist/bist_final.log
 
 # arguments: the script, the log, the environment
 define view_session
