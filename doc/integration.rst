@@ -22,7 +22,7 @@ build, which gives SIGNOFF PASS. Run checks-6 is the project's scripts on
 the database of signoff-6, which differs from that of signoff-7 only in
 the chip fill. The hot-spot stage that follows adds supply straps and
 moves clock buffers, and changes nothing at the pins. Its figures name
-runs hotspot-1, layout-1 and checks-7.
+runs hotspot-2, signoff-11 and checks-8.
 
 Pinout
 ------
@@ -518,14 +518,15 @@ activity comes from runs without cell delays, so glitch power is left out.
 ===============================  ==================  ==================  =========
 Load                             Whole chip (mW)     Without pads (mW)   Run
 ===============================  ==================  ==================  =========
-sustained workload               110.87              90.87               checks-6
-power virus                      118.82              92.66               checks-6
-power virus, sign-off analysis   118.18              92.01               signoff-7
+sustained workload               110.89              90.89               checks-8
+power virus                      118.85              92.69               checks-8
+power virus, sign-off analysis   118.21              92.04               signoff-11
 ===============================  ==================  ==================  =========
 
-The project's power script gave the same figures again on the build of
-signoff-7. At 1.20 V the core's 92.01 mW at the virus load is about 77 mA
-on VDD. The analysis gives the pads' power as one figure and does not
+These are on the chip after the hot-spot stage. On the chip of the ECO
+stage the same analyses gave 110.87, 118.82 and 118.18 mW (checks-6 and
+signoff-7). At 1.20 V the core's 92.04 mW at the virus load is about
+77 mA on VDD. The analysis gives the pads' power as one figure and does not
 split it between VDD and IOVDD.
 
 Static IR drop is analysed by sign-off on each core rail, fed over its
@@ -539,12 +540,12 @@ of 2% of the supply per rail at 1.25 times the virus load is therefore
 Rail  At the virus load       At 1.25 times the load   Limit at 1.25
                               (scaled)                 times the load
 ====  ======================  =======================  =================
-VDD   6.19 mV, 0.516%         7.74 mV, 0.645%          24 mV, 2%
-VSS   4.66 mV, 0.388%         5.83 mV, 0.485%          24 mV, 2%
+VDD   6.51 mV, 0.543%         8.14 mV, 0.678%          24 mV, 2%
+VSS   4.95 mV, 0.413%         6.19 mV, 0.516%          24 mV, 2%
 ====  ======================  =======================  =================
 
-The drops at the virus load are those of run layout-1, on the chip after
-the hot-spot stage, which added straps through the channel between the
+The drops at the virus load are those of run signoff-11, on the chip after
+the hot-spot stage (run hotspot-2), which added straps through the channel between the
 SRAM rows and the tiles south of the lower row and spread the clock
 buffers there (the IR hot-spot record in runs/). Before that stage the
 drops were 7.75 mV on VDD and 6.05 mV on VSS (signoff-7). The worst points
@@ -555,10 +556,10 @@ feed no core cell.
 Known limits and open items
 ---------------------------
 
-The chip after the ECO stage is signed off (run signoff-8). The chip
-after the hot-spot stage has no whole sign-off verdict yet: run
-signoff-10 had passed every check that had ended, with its DRC still
-running, when it was recorded (the sign-off runs record in runs/).
+The chip after the hot-spot stage is signed off: run signoff-11, the
+whole sign-off command on the chip of run hotspot-2, gives SIGNOFF PASS with 31 checks (the
+sign-off runs record in runs/). Release 1.0, a clean build and sign-off
+of that chip from an empty build with the release bars, is not made yet.
 
 The open items that bear on the board and the DAQ are these:
 

@@ -176,3 +176,19 @@ again. Its log::
 
 Every SRAM passed both tests. The target took 7 minutes 12 seconds with
 two other sign-off runs on the machine.
+
+views-3 (the chip of hotspot-2, commit eb04933)
+-----------------------------------------------
+
+``make views`` ran the target again on the database of hotspot-2, whose
+netlist equals hotspot-1's (the stage of eb04933 changed only where its
+straps end). Its log, build/views/bist/bist_final.log, and the target's
+last line::
+
+  bist_final: BIST_STATUS 8000 at 26497.5 ns
+  bist_final: BIST_STATUS 8000 at 53062.5 ns
+  BENCH PASS
+  bist_final: all 14 srams pass on the final netlist
+
+Every SRAM passed both tests, and the failing case (checks-8) named the
+one SRAM whose output it tied.

@@ -33,16 +33,18 @@ to ring.
 The stage
 ---------
 
-`make hotspot-stage` (flow/hotspot.tcl, run hotspot-1 on the build of
-signoff-7, commit 8e1f107) reads the before run's ir folder and edits the
+`make hotspot-stage` (flow/hotspot.tcl, run hotspot-2 on the build of
+signoff-7, commit eb04933) reads the before run's ir folder and edits the
 routed database of the ECO stage::
 
   [INFO FLW-0092] straps over x 600 2000 um, y 500 1600 um
+  [INFO FLW-0107] VDD TopMetal2 strap at 1568.54 um cut back to 394.10 2312.30 um, clear of a shape within 4.00 um
+  ...
   [INFO FLW-0093] VDD: 28 TopMetal1 and 22 TopMetal2 straps
-  [INFO FLW-0094] VDD: 2640 TopVia2 arrays
+  [INFO FLW-0094] VDD: 2632 TopVia2 arrays
   [INFO FLW-0093] VSS: 28 TopMetal1 and 22 TopMetal2 straps
-  [INFO FLW-0094] VSS: 2702 TopVia2 arrays
-  [INFO FLW-0095] 100 straps, 6795 via stacks to metal1, 5778 stack sites left for signal wires, 610 TopVia1 arrays onto sram straps
+  [INFO FLW-0094] VSS: 2682 TopVia2 arrays
+  [INFO FLW-0095] 100 straps (14 cut back, 0 left out), 6795 via stacks to metal1, 5778 stack sites left for signal wires, 610 TopVia1 arrays onto sram straps
   [INFO FLW-0105] 92 via stacks in the channel between the candidate srams, 452.0 um high, each with a metal5 pad of 3 um across two tracks; no metal5 strap is added
   [INFO FLW-0096] 59 clock buffers to spread
   [INFO FLW-0098] 49 clock buffers moved
@@ -51,7 +53,19 @@ routed database of the ECO stage::
 
 Each new strap lies 12.6 um beside a stripe of its own net, in the middle
 of the gap to the other net's stripe, 3 um wide and as long as the grid's
-stripes, so that the grid's own via arrays serve it. A stack from a new
+stripes, so that the grid's own via arrays serve it. A strap keeps twice
+its layer's minimum spacing (4 um on TopMetal2) from every supply shape
+that was on the layer before the stage. Where a pad's feed into the core
+ring comes nearer, the strap is cut back to the outer edges of the
+outermost stripes of its net that it still crosses clear of the feed, so
+that it ends on whole via arrays. 14 TopMetal2 straps were cut back this
+way, to x = 394.1 to 2,312.3 um on VDD and 368.9 to 2,337.5 um on VSS,
+and none was left out. The first run of the stage, hotspot-1 (commit
+8e1f107), ran every strap from ring to ring: eight of them ran 0.49 um
+from a feed or over it, with two via arrays of different pitch on one
+another, and signoff-10's main deck marked 8 TM2.b, 45 TV2.a and 35 TV2.b
+there (runs/signoff.rst). hotspot-2 is hotspot-1 with that mended; its
+clock buffer moves, routed nets and netlist are the same as hotspot-1's. A stack from a new
 TopMetal1 strap to a Metal1 rail is placed only where no signal wire or
 via of another net comes within twice the minimum spacing on Metal2 to
 Metal5, so no signal wire was moved for a strap. In the channel that the
@@ -73,22 +87,24 @@ next buffers are over 500 um away, so no root buffer was moved.
 
 The database before and after the stage differ only in straps, vias, fill
 and the places of clock buffers: sign-off's frozen check passes the ports,
-logic, pins and outline against the ECO stage's database (run layout-1).
+logic, pins and outline against the ECO stage's database (run signoff-11).
 
-After: run layout-1 (power, ir, frozen, routing and antenna on hotspot-1)
---------------------------------------------------------------------------
+After: run signoff-11 (the whole command on hotspot-2)
+------------------------------------------------------
 
 .. include:: ir_hotspots_table.rst
 
 Every hot spot is cleared and no other tile rises to the bound. The worst
-pin falls by 20% on VDD and 23% on VSS. The virus run draws 118.21 mW in
+pin falls by 16% on VDD and 18% on VSS. hotspot-1, whose straps all ran
+from ring to ring, read 6.19 and 4.66 mV (run layout-1): cutting back 14
+of them costs 0.32 mV on VDD and 0.29 mV on VSS. The virus run draws 118.21 mW in
 sign-off's power analysis, against 118.18 mW before.
 
 =====  =============  =============  ============  ===============
 Rail   Before (mV)    After (mV)     After (%)     At 1.25 x load
 =====  =============  =============  ============  ===============
-VDD    7.75           6.19           0.516%        0.645%
-VSS    6.05           4.66           0.388%        0.485%
+VDD    7.75           6.51           0.543%        0.678%
+VSS    6.05           4.95           0.413%        0.516%
 =====  =============  =============  ============  ===============
 
 Static drop scales with the load current, so the drop at 1.25 times the
@@ -99,42 +115,49 @@ virus load is 1.25 times the measured one. The specification's limit is
 
    VDD drop before the stage (signoff-7), 0 to 8 mV.
 
-.. figure:: ir_map_VDD_layout1.png
+.. figure:: ir_map_VDD_signoff11.png
 
-   VDD drop after the stage (layout-1), on the same scale.
+   VDD drop after the stage (signoff-11), on the same scale.
 
 .. figure:: ir_map_VSS_signoff7.png
 
    VSS drop before the stage (signoff-7).
 
-.. figure:: ir_map_VSS_layout1.png
+.. figure:: ir_map_VSS_signoff11.png
 
-   VSS drop after the stage (layout-1).
+   VSS drop after the stage (signoff-11).
 
 Clock tree and timing
 ---------------------
 
 scripts/clock_tree.tcl on the routed databases with the flow's
-extraction:
+extraction (after: ``make check-clock-tree`` in checks-8, the same as on
+hotspot-1):
 
 ==============  =====================  ====================
-Figure          Before (ECO stage)     After (hotspot-1)
+Figure          Before (ECO stage)     After (hotspot-2)
 ==============  =====================  ====================
 insertion       2.786 ns               2.802 ns
 skew            0.384 ns               0.371 ns
 SRAM clock      2.501 to 2.676 ns      2.532 to 2.697 ns
 ==============  =====================  ====================
 
-Sign-off's slack, before in signoff-7 and after in timing-1 (the timing
-group on hotspot-1), worst in each mode:
+Sign-off's slack, before in signoff-7 and after in signoff-11 (the same
+as timing-1, the timing group on hotspot-1), worst in each mode, from the
+command's report.json:
 
 =====  ===================  ===================  ===================  ===================
 Mode   Setup before (slow)  Setup after (slow)   Hold before (fast)   Hold after (fast)
 =====  ===================  ===================  ===================  ===================
 func   +0.123 ns            +0.070 ns            +0.122 ns            +0.115 ns
 bist   +0.123 ns            +0.070 ns            +0.122 ns            +0.115 ns
-shift  +18.388 ns           +18.379 ns           +0.117 ns            +0.124 ns
+shift  +2.854 ns            +2.823 ns            +0.117 ns            +0.118 ns
 =====  ===================  ===================  ===================  ===================
+
+The shift row of this table, as first committed, gave +18.388 and
++18.379 ns for setup and +0.124 ns for hold after, figures that are not
+the command's; the row now holds report.json's worst over the three
+corners for mode shift.
 
 The worst setup path is the same before and after, from
 u_core.u_cfg.dp_reset in the configuration block under the north pads to
@@ -158,5 +181,24 @@ unchanged on the stage's GDS, left active at 34.22% against the minimum of
 35% (the density deck of signoff-9), because the stream holds each via
 array as a cell of its own and the fill kept clear of every cell outline,
 the 5,342 new TopVia2 arrays over the open core among them. The fill now
-keeps clear only of cells that hold a device layer. The densities after
-that fix are those of the next whole run (runs/signoff.rst).
+keeps clear only of cells that hold a device layer. The density deck of
+signoff-11 (drc/density.log) reads, on the chip of hotspot-2:
+
+==========  =========  ===========  ===========
+Layer       Density    Limits       Margin
+==========  =========  ===========  ===========
+Activ       39.79%     35 to 55%    4.79 points
+GatPoly     20.17%     at least 15  5.17 points
+Metal1      41.92%     35 to 60%    6.92 points
+Metal2      44.88%     35 to 60%    9.88 points
+Metal3      46.29%     35 to 60%    11.29 points
+Metal4      48.59%     35 to 60%    11.41 points
+Metal5      48.07%     35 to 60%    11.93 points
+TopMetal1   42.48%     25 to 70%    17.48 points
+TopMetal2   36.96%     25 to 70%    11.96 points
+==========  =========  ===========  ===========
+
+The deck marks no rule (drc/density.lyrdb is empty). The least dense
+active window read 28.76% against 25% on the GDS of hotspot-1 with the
+same fill (density-2, runs/signoff.rst); it was not measured again on
+hotspot-2, whose changes lie on TopMetal1 and TopMetal2.

@@ -50,11 +50,16 @@ timing-1    8e1f107   timing group        +0.070     0          0.115   \-      
 record-3    8e1f107   record, 10 checks   +0.070     0          0.115   \-        \-     34.3% util.      signoff.rst
 signoff-9   8e1f107   whole, stopped      +0.070     0          0.115   \-        fail   34.3% util.      signoff.rst
 density-2   3be9a1d   density, refill     \-         \-         \-      \-        \-     \-               signoff.rst
-signoff-10  3be9a1d   whole, DRC running  +0.070     0          0.115   \-        \-     34.3% util.      signoff.rst
+signoff-10  3be9a1d   whole, stopped      +0.070     0          0.115   \-        fail   34.3% util.      signoff.rst
 proof-1     b62ec43   BIST mutant proof   \-         \-         \-      \-        \-     \-               README.md
 checks-7    b62ec43   virus power check   \-         \-         \-      \-        \-     \-               README.md
 bist-2      b62ec43   BIST, netlist sim   \-         \-         \-      \-        \-     \-               bist.rst
 views-2     b62ec43   hand-off views      +0.070     0          0.115   \-        \-     \-               README.md
+hotspot-2   eb04933   hot-spot stage      \-         \-         \-      \-        0      100 straps       ir_hotspots.rst
+signoff-11  eb04933   whole, stage build  +0.070     0          0.115   \-        0      34.3% util.      signoff.rst
+release-t1  eb04933   release bars        +0.070     0          0.115   \-        0      34.3% util.      signoff.rst
+checks-8    eb04933   project scripts     \-         \-         \-      \-        \-     \-               README.md
+views-3     eb04933   IR, maps, views     +0.070     0          0.115   \-        \-     \-               README.md
 ==========  ========  ==================  =========  =========  ======  ========  =====  ===============  =====================
 
 (a) A trial global route of the place-1 netlist, not of place-2.
@@ -97,3 +102,18 @@ targets of b62ec43 on that database. The power check of checks-7 gives
 110.89 mW for the workload and 118.85 mW for the virus (90.89 and
 92.69 mW without the pads).
 
+Runs hotspot-2 to views-3 are on the chip after the hot-spot stage as
+`make hotspot-stage` of eb04933 makes it on the build of signoff-7, with
+every strap kept clear of the pads' feeds into the core ring. signoff-10's
+main deck had marked 88 markers at eight strap ends of hotspot-1, and
+the run was ended by the machine's stop before its verdict. hotspot-2's
+netlist, parasitics and clock buffer places equal hotspot-1's. Run
+release-t1 is `signoff run --release` in a clone of eb04933 with
+signoff/pending emptied, beside signoff-11 on the same build. checks-8
+ran the scripts that `make signoff` runs beside the command (reset,
+clock tree, scan, power, the failing cases of the hot-spot comparison
+and of the BIST simulation) and views-3 those that follow it, on
+signoff-11's ir folder. views-3's first attempt failed in check-ir-cases:
+its broken copy lowered the first pin of the VDD file, which on this
+chip is a filler's, and the script leaves fillers out; the case now
+lowers the first pin of another cell.

@@ -462,7 +462,66 @@ Its density deck is clean::
   Activ      Density % = 39.79%  [Min = 35.00%,  Max = 55.00%]
   GatPoly    Density % = 20.17%  [Min = 15.00%]
 
-The extra decks, flat on one thread, had not ended when this record was
-committed, so the run has no verdict here yet. Its record check will
-compare the figures with runs/signoff.csv of record-3, whose checks ran
-on the same database.
+The run was ended by the machine's stop at the end of the session, with
+the kit's extra deck 0 and latch-up deck still running, so it gives no
+verdict. Its main deck had ended, and its back-end report
+(drc/back.lyrdb) holds 88 markers besides the 1,207 Pad.fR markers of the
+bond pads that sign-off does not count::
+
+  TM2.b   8   TopMetal2 spacing, 0.49 um, at y = 663, 688 and 1,318 um
+  TV2.a  45   TopVia2 size, 0.9 by 1.415 um (two cuts on one another)
+  TV2.b  35   TopVia2 spacing, 0.775 um
+
+All lie on the core ring's east and west sides (x = 322 to 347 um and
+2,345 to 2,370 um), at the ends of eight TopMetal2 straps of the hot-spot
+stage: each ran from ring to ring over or beside a pad's feed into the
+ring (13.3 um wide on TopMetal2 with its own TopVia2 array), and where
+the two overlapped their via arrays of different pitch fell on one
+another. The chip of hotspot-1 therefore fails DRC. Commit eb04933 keeps
+every strap clear of the supply shapes already on its layer and cuts it
+back to its net's stripes where a feed comes near (runs/ir_hotspots.rst,
+run hotspot-2).
+
+signoff-11 (whole run on hotspot-2, commit eb04933)
+---------------------------------------------------
+
+The whole command ran in a clone of eb04933 on the build of signoff-7
+with the chip of hotspot-2, from 19:07 to 00:42 (5 hours 36 minutes, with
+release-t1 and the project's scripts beside it for the first hour)::
+
+  PASS  frozen       4 of 4 items passed
+  PASS  ir           2 of 2 items passed, 1185 s
+  PASS  drc          3 of 3 items passed, 20121 s
+  PASS  lvs          20 of 20 items passed, 2280 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS roc_chip: 31 passed; not applicable: rebuilt, levels, faults
+
+DRC ran the main deck and the kit's extra rules; every lyrdb report is
+empty but for the 1,207 Pad.fR markers of the bond pads, which sign-off
+does not count. The record check passes against runs/signoff.csv of
+record-3 (setup 0.069842 ns, hold 0.114694 ns, power 118.21 mW). The chip
+after the hot-spot stage is signed off at this commit and run.
+
+release-t1 (release bars on hotspot-2, commit eb04933, signoff/pending emptied)
+----------------------------------------------------------------------------------
+
+`signoff run signoff/roc_chip.toml --release` ran in a clone of eb04933
+whose signoff/pending was emptied, on the build of signoff-7 with the
+chip of hotspot-2, beside signoff-11, from 19:07 to 19:45 (38 minutes)::
+
+  PASS  drc          3 of 3 items passed, 2061 s
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+          note: not counted: 1207 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+  PASS  lvs          20 of 20 items passed, 2278 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS roc_chip: 31 passed; not applicable: rebuilt, levels, faults
+
+report.json gives release true and no check left out. Its main deck's
+back-end report holds only the 1,207 Pad.fR markers, where signoff-10's
+held 88 more at the straps' ends: the mend of eb04933 clears them. The
+record check compares with runs/signoff.csv of record-3, whose figures
+hotspot-2 repeats (setup 0.069842 ns, hold 0.114694 ns, power 118.21 mW,
+wire length 3.2012 m). This is a trial and not release 1.0, which rests
+on a clean build (README, Release 1.0).

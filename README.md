@@ -11,7 +11,7 @@ The chip is one flat level, `roc_chip` (pad ring and core), in IHP SG13G2:
 a core clock of 133.33 MHz, twelve 256x16 candidate SRAMs, two 256x32 FIFO
 SRAMs and 100 pads on a die of 2692 um square.
 
-![routed chip after the hot-spot stage, RTL of afde3e9, run hotspot-1](runs/layout.png)
+![routed chip after the hot-spot stage, RTL of afde3e9, stage of eb04933, run hotspot-2](runs/layout.png)
 
 The documents are in doc/: the specification (`doc/spec.rst`), the
 interface (`doc/interface.rst`), the integration notes
@@ -20,24 +20,26 @@ runs/ holds the table of runs and their records.
 
 ## Status
 
-The chip after the ECO stage is signed off. Run signoff-8, the whole
-sign-off command in every mode at every corner on the build of 18fea22
-(commit 2a47d8c, with the outline goal in the locked limits), gives
-SIGNOFF PASS with 30 checks passed, DRC with the kit's extra rules and LVS
-among them. The RTL is frozen at commit afde3e9 (see the specification's
-RTL freeze section).
+The chip after the hot-spot stage is signed off. Run signoff-11, the
+whole sign-off command in every mode at every corner, DRC with the kit's
+extra rules and LVS among them, gives SIGNOFF PASS with 31 checks on the chip of run
+hotspot-2 (commit eb04933, on the build of 18fea22). A trial of the
+release bars on the same build (run release-t1, `signoff run --release`
+with signoff/pending emptied) gives SIGNOFF PASS with 31 checks. The RTL
+is frozen at commit afde3e9 (see the specification's RTL freeze section).
 
-The hot-spot stage (`make hotspot`) then adds 100 TopMetal1 and TopMetal2
+The hot-spot stage (`make hotspot`) adds 100 TopMetal1 and TopMetal2
 straps with their via arrays and 6,795 via stacks through the IR hot
-spots, and spreads 49 clock buffers, on the routed database (run
-hotspot-1). It clears every hot spot: the worst drop falls from 0.646% to
-0.516% on VDD and from 0.505% to 0.388% on VSS, and timing closes in
-every mode with setup at +0.070 ns (runs/ir_hotspots.rst). Sign-off now
-reads this chip and `make signoff` builds it. Its whole run signoff-10
-(commit 3be9a1d) had passed the 28 checks that had ended when it was
-recorded, with DRC still running, so
-the chip after the hot-spot stage is not signed off yet, and release 1.0
-has not been made (see Open items).
+spots, and spreads 49 clock buffers, on the routed database of the ECO
+stage. It clears every hot spot: the worst drop falls from 0.646% to
+0.543% on VDD and from 0.505% to 0.413% on VSS, and timing closes in
+every mode with setup at +0.070 ns (runs/ir_hotspots.rst). Its first run,
+hotspot-1, failed DRC at eight strap ends by the pads' feeds into the
+core ring (run signoff-10); eb04933 keeps the straps clear of them.
+
+Release 1.0 is not made: the clean `make signoff` from an empty build
+with the stage (about six and a half hours) has not been run at a commit
+with the stage's mend (see Release 1.0 below).
 
 At freeze the die is 2,692 um square (7.25 mm2) with 100 pads, the core
 is 1,990 um square (3.96 mm2), and cells and SRAMs take 34.3% of the
@@ -47,45 +49,47 @@ core after routing (the limit is 52%).
 
 Each figure names the commit of the RTL it was measured on, the commit
 of the flow and bench where it matters, and the run (see runs/runs.rst).
-The chip after the hot-spot stage is that of run hotspot-1 (stage of
-8e1f107 on the build of 18fea22) with the chip fill of 3be9a1d. Figures
+The chip after the hot-spot stage is that of run hotspot-2 (stage of
+eb04933 on the build of 18fea22). Figures
 from placement or from the tree use estimated parasitics and are
 estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| hit interval per axis (bench_hit_cycles) | <= 2.0 core cycles | 2.00 | afde3e9, record-3 |
-| bin interval (bench_bin_cycles) | <= 2.0 core cycles | 2.00 | afde3e9, record-3 |
-| output rate (bench_output_mpts) | >= 33.3 M points/s | 33.33 | afde3e9, record-3 |
-| coverage, lines and branches | >= 90% each | 99.8%, 99.8% (packer lines 555 and 556 not reached) | afde3e9, signoff-9 |
-| mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95% (2 survivors, one proved equivalent by proof-1) | afde3e9, signoff-9 |
-| cells, synthesis | about 31,000 (early estimate), ceiling 62,000 | 56,761 standard cells (56,833 with the signal pads), planned size corrected in the specification | afde3e9, size-1 and record-3 |
-| outline, die area (goal at RTL freeze) | <= 7,250,000 um2 | 7,246,864 um2 (2,692 um square) | afde3e9, record-3 |
-| core utilization after routing | <= 52% | 34.3% (cells and SRAMs) | afde3e9, record-3 |
-| setup, every mode, slow corner with OCV | >= 0 | +0.070 ns (func and bist); +0.123 ns before the hot-spot stage | afde3e9, 8e1f107, timing-1 and signoff-9 |
-| hold, every mode, slow and fast | >= 0 | +0.115 ns (func and bist, fast corner) | afde3e9, 8e1f107, timing-1 and signoff-9 |
-| slew, capacitance and fanout | Liberty and SDC limits | met in every mode and corner | afde3e9, 8e1f107, signoff-9 |
-| clock insertion from the pad, routed | <= 3.5 ns | 2.802 ns (2.786 ns before the stage) | afde3e9, hotspot-1 |
-| clock skew, routed | <= 0.6 ns | 0.371 ns (0.384 ns before the stage) | afde3e9, hotspot-1 |
-| static IR drop per rail at the virus load | <= 1.6% | VDD 0.516%, VSS 0.388% (0.646% and 0.505% before the stage) | afde3e9, 8e1f107, layout-1 and signoff-9 |
-| the same at 1.25 times the virus load | <= 2% | VDD 0.645%, VSS 0.485% (static drop scales with the load current) | afde3e9, 8e1f107, layout-1 |
-| IR hot spots cleared | every tile at or above 90% of the old worst falls below it, no other rises | 77 of 77 on VDD, 56 of 56 on VSS, none new | afde3e9, signoff-7 and layout-1 |
-| virus power above the sustained workload, total | virus > workload | +7.96 mW (118.85 against 110.89 mW) | afde3e9, b62ec43, checks-7 |
-| the same without the pads | virus > workload | +1.79 mW (92.69 against 90.89 mW) | afde3e9, b62ec43, checks-7 |
-| scan shift through every chain | 16 chains pass | 16 of 16, 6,766 flops, routed netlist | afde3e9, flow of 7804ba1, checks-6 |
-| no unknown control output after reset | none | none | afde3e9, checks-6 |
-| LVS of the GDS | clean | clean, 20 items | afde3e9, 2a47d8c, signoff-8; 3be9a1d, signoff-10 |
-| DRC of the GDS | clean | clean on the chip after the ECO stage, every deck with the extra rules (1,207 Pad.fR markers of the kit's bond pads, which sign-off does not count); after the hot-spot stage the density deck passes (active 39.79%) and the other decks had not ended | afde3e9, 2a47d8c, signoff-8; 3be9a1d, signoff-10 |
-| memory BIST through the downlink, final netlist | every SRAM passes | all 14 SRAMs pass both tests, zero-delay simulation of the routed netlist; sign-off's gate-level runs pass too | afde3e9, b62ec43, bist-2; 8e1f107, signoff-9 |
-| whole sign-off command, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 30 checks, on the chip after the ECO stage; after the hot-spot stage no verdict yet (28 checks passed, DRC running) | afde3e9, 2a47d8c, signoff-8; 3be9a1d, signoff-10 |
+| hit interval per axis (bench_hit_cycles) | <= 2.0 core cycles | 2.00 | afde3e9, signoff-11 |
+| bin interval (bench_bin_cycles) | <= 2.0 core cycles | 2.00 | afde3e9, signoff-11 |
+| output rate (bench_output_mpts) | >= 33.3 M points/s | 33.33 | afde3e9, signoff-11 |
+| coverage, lines and branches | >= 90% each | 99.8%, 99.8% (packer lines 555 and 556 not reached) | afde3e9, signoff-11 |
+| mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95% (2 survivors, one proved equivalent by proof-1) | afde3e9, signoff-11 |
+| cells, synthesis | about 31,000 (early estimate), ceiling 62,000 | 56,761 standard cells (56,833 with the signal pads), planned size corrected in the specification | afde3e9, size-1 and signoff-11 |
+| outline, die area (goal at RTL freeze) | <= 7,250,000 um2 | 7,246,864 um2 (2,692 um square) | afde3e9, signoff-11 |
+| core utilization after routing | <= 52% | 34.3% (cells and SRAMs) | afde3e9, signoff-11 |
+| setup, every mode, slow corner with OCV | >= 0 | +0.070 ns (func and bist); +0.123 ns before the hot-spot stage | afde3e9, eb04933, signoff-11 |
+| hold, every mode, slow and fast | >= 0 | +0.115 ns (func and bist, fast corner) | afde3e9, eb04933, signoff-11 |
+| slew, capacitance and fanout | Liberty and SDC limits | met in every mode and corner | afde3e9, eb04933, signoff-11 |
+| clock insertion from the pad, routed | <= 3.5 ns | 2.802 ns (2.786 ns before the stage) | afde3e9, eb04933, checks-8 |
+| clock skew, routed | <= 0.6 ns | 0.371 ns (0.384 ns before the stage) | afde3e9, eb04933, checks-8 |
+| static IR drop per rail at the virus load | <= 1.6% | VDD 0.543% (6.51 mV), VSS 0.413% (4.95 mV); 0.646% and 0.505% before the stage | afde3e9, eb04933, signoff-11 |
+| the same at 1.25 times the virus load | <= 2% | VDD 0.678%, VSS 0.516% (static drop scales with the load current) | afde3e9, eb04933, signoff-11 |
+| IR hot spots cleared | every tile at or above 90% of the old worst falls below it, no other rises | 77 of 77 on VDD, 56 of 56 on VSS, none new | afde3e9, eb04933, signoff-7 and signoff-11 |
+| virus power above the sustained workload, total | virus > workload | +7.96 mW (118.85 against 110.89 mW) | afde3e9, eb04933, checks-8 |
+| the same without the pads | virus > workload | +1.79 mW (92.69 against 90.89 mW) | afde3e9, eb04933, checks-8 |
+| scan shift through every chain | 16 chains pass | 16 of 16, 6,766 flops, routed netlist | afde3e9, eb04933, checks-8 |
+| no unknown control output after reset | none | none | afde3e9, checks-8 |
+| LVS of the GDS | clean | clean, 20 items | afde3e9, eb04933, signoff-11 |
+| DRC of the GDS | clean | clean, every deck with the kit's extra rules (1,207 Pad.fR markers of the kit's bond pads, which sign-off does not count); density: active 39.79% | afde3e9, eb04933, signoff-11 |
+| memory BIST through the downlink, final netlist | every SRAM passes | all 14 SRAMs pass both tests, zero-delay simulation of the routed netlist; sign-off's gate-level runs pass too | afde3e9, eb04933, views-3 and signoff-11 |
+| whole sign-off command, every mode and corner | SIGNOFF PASS | SIGNOFF PASS with 31 checks on the chip after the hot-spot stage; SIGNOFF PASS, 30 checks, on the chip after the ECO stage | afde3e9, eb04933, signoff-11; 2a47d8c, signoff-8 |
+| release bars (`signoff run --release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS, 31 checks, with signoff/pending emptied (a trial: release 1.0 rests on a clean build) | afde3e9, eb04933, release-t1 |
 
 Runs signoff-7 and signoff-8 are the whole command on the chip after the
-ECO stage. Runs hotspot-1, layout-1, timing-1, record-3, signoff-9 and
-signoff-10 are on the chip after the hot-spot stage, whose routed database
-is the same in all of them (runs/ir_hotspots.rst). Run checks-6 is the
-project's own scripts on the database of the ECO stage, whose logic the
-hot-spot stage keeps. The power figures of sign-off and of the project's
-check both use the virus of 20,000 bins.
+ECO stage. Runs hotspot-2, signoff-11, release-t1, checks-8 and views-3
+are on the chip after the hot-spot stage as eb04933 makes it, on the
+build of signoff-7. Its netlist, parasitics and clock buffer places are
+those of hotspot-1 (runs hotspot-1 to views-2, the stage of 8e1f107),
+whose straps failed DRC, so figures of the logic and timing carry over
+and those of the layout do not. The power figures of sign-off and of the
+project's check both use the virus of 20,000 bins.
 
 ## Building and testing
 
@@ -115,13 +119,18 @@ through the hot spots, clock buffers spread, their nets routed again, the
 seal ring and the chip fill). The sign-off configuration reads the
 hot-spot stage's chip, and `-D stage=eco` reads the ECO stage's.
 
-`make signoff` rebuilds every result from a clean checkout, runs the whole
-sign-off command into build/signoff, and then the project's own scripts
-on the final database, each with its failing case: the four-state reset
-check, the clock tree, scan shift, virus power, the IR limit, the hot-spot
+`make signoff` rebuilds every result from a clean checkout (the flow on
+8 threads, `NUM_CORES`), runs the whole sign-off command into
+build/signoff, and the project's own scripts on the final database, each
+with its failing case. The four-state reset check, the clock tree, scan
+shift, virus power and the failing cases of the hot-spot comparison and
+of the BIST simulation run beside the command; the IR limit, the hot-spot
 comparison before and after the stage (`check-hotspots`), the IR maps,
 the memory BIST on the final netlist (`bist-final`) and the hand-off
-views. It fails when the command or any script fails.
+views follow it, since they read its ir folder. It fails when the command
+or any script fails. `make release` runs `signoff run --release` into
+build/signoff-release on the chip that `make signoff` built, beside the
+whole command once the hot-spot stage has ended, or after it.
 
 Outside CI: `make proof-mbist` and `make proof-mbist-cases` (the BIST
 survivor's equivalence, below), `make size-report` and
@@ -161,24 +170,48 @@ made it. None of the views is committed.
 The timing reports read the flow's copy of the standard-cell Liberty, as
 the flow and sign-off do (see Open items for the kit's later revision).
 
+## Release 1.0
+
+Release 1.0 is not made. It is to be the commit at which `make signoff`
+from a clean checkout and an empty build gives SIGNOFF PASS with every
+project script passing, and `make release` on the same build gives
+SIGNOFF PASS with signoff/pending empty. On this machine that is the flow
+on 8 threads (about 90 minutes), the before run and the hot-spot stage
+(about 45 minutes), the whole command (about 3.8 hours, most of it the
+kit's extra DRC decks) with the scripts beside it, and the views after
+it: about six and a half hours. The release bars took 38 minutes in
+release-t1 and can run beside the whole command.
+
+On the build of signoff-7 (the clean `make signoff` of 18fea22, whose
+flow up to the ECO stage is unchanged since), the chip of the stage of
+eb04933 passes the whole command (signoff-11), the release bars
+(release-t1, with signoff/pending emptied) and the project's scripts
+(checks-8 and views-3). Nothing else is known to stand between it and the
+release.
+
 ## Open items
 
-Every item that the sign-off command fails is listed in signoff/pending,
-and so are the project's own open items on sign-off and the release, under
-keys without a colon (hotspot-verdict, release, views-kit-liberty).
+The sign-off command fails no item on the chip of signoff-11, and
+signoff/pending holds one row, under a key of the project's without a
+colon: release, for release 1.0, which is not made.
 
-- The chip after the hot-spot stage has no whole verdict yet. Run
-  signoff-10 (commit 3be9a1d) had passed the 28 checks that had ended
-  when it was recorded. DRC, whose extra decks take about 3.8 hours, and
-  the goals and record checks after it had not ended. Its first attempt,
-  signoff-9, found the active fill at 34.22% against 35%, because the
-  chip fill kept clear of the stage's via arrays, and 3be9a1d mends that.
-  Release 1.0 needs that verdict and then a clean `make signoff` with
-  every project script passing, which has not been run with the hot-spot
-  stage (about 5.5 hours). The stage's own scripts (the hot-spot
-  comparison, the maps, the BIST simulation and the views) ran on its chip
-  as runs layout-1, bist-2 and views-2, and the release's
-  `signoff run --release` has not been run.
+- Release 1.0 rests on a clean `make signoff` with the hot-spot stage
+  from an empty build, and `make release` on that build. Neither has run
+  at eb04933 or later. The runs that stand in are on the build of
+  signoff-7, the clean `make signoff` of 18fea22, whose flow up to the ECO
+  stage has not changed since: the stage of eb04933 on it (hotspot-2), the
+  whole command (signoff-11), the release bars with signoff/pending
+  emptied (release-t1, SIGNOFF PASS) and the project's scripts (checks-8,
+  views-3). The `signoff` target, which now runs the scripts beside the
+  command, has not run whole in that form.
+- The hot-spot stage cuts back 14 TopMetal2 straps at the pads' feeds
+  into the ring, so that they no longer reach the ring. The worst drops
+  are 0.32 mV (VDD) and 0.29 mV (VSS) above those of hotspot-1, whose
+  straps reached it and failed DRC there; every hot spot is still cleared.
+- The project's stage targets after routing (post-route, eco, ir-before,
+  hotspot) always run again, and the flow's own steps follow file dates,
+  so a checkout laid anew over a kept build redoes every stage: no stage
+  is skipped by the content of its inputs.
 - DRC takes about 3.8 hours: the kit's extra deck 0 and its latch-up deck
   run flat on one thread (3.4 and 3.8 hours in signoff-7).
 - The timing reports of `make views` read the flow's copy of the
@@ -193,7 +226,8 @@ keys without a colon (hotspot-verdict, release, views-kit-liberty).
 - The active fill margin is thin in one window before the hot-spot stage
   (25.45% against 25% at x 1,600, y 400 in signoff-7, runs/density.rst).
   With the fill of 3be9a1d the chip after the stage reads 39.79% overall
-  and 28.76% in its least dense window (density-2).
+  (signoff-11) and 28.76% in its least dense window (density-2, on the
+  GDS of hotspot-1 with the same fill; not measured again on hotspot-2).
 - The virus draws more than the workload without the pads by 2.0% only.
   The power tool weighs the SRAMs' conditional clock energy by independent
   pin probabilities, so accesses spread over twelve candidate SRAMs count
