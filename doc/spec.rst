@@ -113,6 +113,18 @@ inside the wrappers sram_256x16, sram_256x32, clock_gate,
 clock_mux and sync_2ff. The SRAM datasheet requires A_DLY to be tied
 high, which the SRAM wrappers do.
 
+The output FIFO reads its words ahead into two registers beside the banks,
+one per bank, and the link takes them from there. A word leaves the FIFO in
+the core cycle in which the link launches its upper half. If that launch is
+at edge n, the FIFO level falls at edge n + 1, so a point written at edge
+n + 2 can take the freed place, and a point due at edge n + 1 is still
+dropped if the FIFO was full. In the cycle after the launch the next word is read into
+the freed register, and it is ready by the second word boundary after, also
+in test mode, where a boundary comes every two clk cycles. A FIFO that holds
+words and takes no write therefore keeps the link busy. A write to the bank
+that is due to be read delays the read by one cycle, which in test mode can
+start a word one cycle late.
+
 Timing of hits
 --------------
 
@@ -710,6 +722,9 @@ bist      BIST_START over the downlink in mid-traffic, result read back,
 resets    Each soft reset and rst_n alone in mid-traffic, with an access
           in the first cycle after each reset ends, and the REFUSED,
           FLUSHED, CLEARED, DP_FLUSHED and LINK_FLUSHED counts checked.
+          Then, in test mode, a status word, and the 36 points of one bin
+          through the output FIFO, each once and in order and back to back
+          once the FIFO takes no more writes.
 config    APPLY and BIN_SYNC in mid-traffic with new latency, offsets and
           windows, mask entries, register read-back and bad packets.
 ghosts    Multi-particle bins, a column claimed by rows of two successive

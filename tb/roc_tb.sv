@@ -105,6 +105,7 @@ module roc_tb;
 
   bit pattern_paused;
   bit link_quiet;
+  bit clocked_hits;
   bit bist_first_read;
 
   // hit ports
@@ -194,18 +195,21 @@ module roc_tb;
     return {1'b0, 21'(stimulus.next())};
   endfunction
 
+  // in test mode the ports sample on clk, and the test drives them itself
   always @(posedge hit_row_clk) begin
     roc_hit hit;
-    hit = env == null ? null : choose_hit(AXIS_ROW, $realtime + 2.0 * period);
+    hit = env == null || clocked_hits ? null : choose_hit(AXIS_ROW, $realtime + 2.0 * period);
     #(HIT_INPUT_DELAY);
-    hit_row_data = hit == null ? idle_data() : hit_data(hit.addr, hit.raw_time);
+    if (!clocked_hits)
+      hit_row_data = hit == null ? idle_data() : hit_data(hit.addr, hit.raw_time);
   end
 
   always @(posedge hit_col_clk) begin
     roc_hit hit;
-    hit = env == null ? null : choose_hit(AXIS_COLUMN, $realtime + 2.0 * period);
+    hit = env == null || clocked_hits ? null : choose_hit(AXIS_COLUMN, $realtime + 2.0 * period);
     #(HIT_INPUT_DELAY);
-    hit_col_data = hit == null ? idle_data() : hit_data(hit.addr, hit.raw_time);
+    if (!clocked_hits)
+      hit_col_data = hit == null ? idle_data() : hit_data(hit.addr, hit.raw_time);
   end
 
   // directed hits, given after the offset step
@@ -1059,6 +1063,7 @@ module roc_tb;
     wait_bins(100);
     finish_segment();
     test_mode_read();
+    test_mode_points();
   endtask
 
   // with test_mode high every domain runs on clk and takes its reset straight from rst_n
@@ -1128,6 +1133,92 @@ module roc_tb;
     enter_test_mode();
     read_clocked(REG_ID, value);
     expect_value("test mode: ID", value, CHIP_ID);
+    leave_test_mode();
+  endtask
+
+  // A bin of six rows and six columns gives 36 ambiguous points, which the packer writes in 36 cycles while the
+  // link sends one word every two. Every point must leave once and in order. The last write comes within 36
+  // cycles of the first word's upper half, and from a few cycles after it the words left in the FIFO must go
+  // back to back, because each word frees its place as its upper half leaves.
+  task automatic test_mode_points();
+    roc_resolver resolver;
+    candidate_t rows[$];
+    candidate_t columns[$];
+    candidate_t none[$];
+    logic [31:0] received[$];
+    int upper_cycle[$];
+    logic [15:0] upper;
+    bit in_upper;
+    int bin;
+
+    enter_test_mode();
+    clocked_hits = 1'b1;
+
+    // rst_n cleared BIN eight cycles ago, so bin 12 is about eight bins ahead
+    bin = 12;
+    for (int slot = 0; slot < 6; slot++) begin
+      rows.push_back({9'h0C0 + 9'(slot), 4'(12 + slot % 2)});
+      columns.push_back({9'h1C0 + 9'(slot), 4'(4 + slot % 2)});
+    end
+    foreach (rows[slot]) begin
+      @(negedge clk);
+      hit_row_data = hit_data(rows[slot].addr, time_stamp(bin, int'(rows[slot].fine), 0));
+      hit_col_data = hit_data(columns[slot].addr, time_stamp(bin, int'(columns[slot].fine), 8));
+      @(negedge clk);
+      hit_row_data = idle_data();
+      hit_col_data = idle_data();
+    end
+    resolver = new();
+    resolver.resolve(8'(chip_bin(bin)), rows, columns, none);
+
+    // one word half per clk cycle
+    in_upper = 1'b0;
+    for (int cycle = 0; cycle < 400; cycle++) begin
+      @(negedge clk);
+      if ($isunknown({out_valid, out_frame, out_data}))
+        env.error("test mode: output link unknown");
+      else if (out_valid && out_frame) begin
+        if (in_upper)
+          env.error($sformatf("test mode: upper half %04h in cycle %0d where a lower half was due", out_data, cycle));
+        upper = out_data;
+        upper_cycle.push_back(cycle);
+        in_upper = 1'b1;
+      end else if (out_valid) begin
+        if (!in_upper)
+          env.error($sformatf("test mode: lower half %04h in cycle %0d without its upper half", out_data, cycle));
+        else
+          received.push_back({upper, out_data});
+        in_upper = 1'b0;
+      end else begin
+        if (in_upper)
+          env.error($sformatf("test mode: word cut after its upper half in cycle %0d", cycle));
+        if (out_frame || out_data != 16'h0000)
+          env.error($sformatf("test mode: idle link shows frame %b data %04h in cycle %0d", out_frame, out_data,
+                              cycle));
+        in_upper = 1'b0;
+      end
+    end
+    clocked_hits = 1'b0;
+
+    if (verbose)
+      foreach (upper_cycle[w])
+        $display("test mode: word %0d upper half in cycle %0d: %s", w, upper_cycle[w],
+                 w < received.size() ? word_text(received[w]) : "cut");
+    if (received.size() != resolver.points.size())
+      env.error($sformatf("test mode: %0d words from a bin of %0d points", received.size(),
+                          resolver.points.size()));
+    foreach (received[w])
+      if (w < resolver.points.size() && received[w] != resolver.points[w]) begin
+        env.error($sformatf("test mode: word %0d is %s, expected %s", w, word_text(received[w]),
+                            word_text(resolver.points[w])));
+        break;
+      end
+    for (int w = 1; w < upper_cycle.size(); w++)
+      if (upper_cycle[w - 1] >= upper_cycle[0] + 40 && upper_cycle[w] != upper_cycle[w - 1] + 2) begin
+        env.error($sformatf("test mode: word %0d leaves %0d cycles after word %0d while the FIFO drains", w,
+                            upper_cycle[w] - upper_cycle[w - 1], w - 1));
+        break;
+      end
     leave_test_mode();
   endtask
 
@@ -1921,6 +2012,7 @@ module roc_tb;
     link_in_reset = 1'b0;
     link_quiet = 1'b0;
     pattern_paused = 1'b0;
+    clocked_hits = 1'b0;
     bist_first_read = 1'b0;
     in_word = 1'b0;
     last_word_time = 0;
