@@ -566,9 +566,6 @@ The open items that bear on the board and the DAQ are these:
 - A loss total that misses the 2,048-word spacing of loss words waits for
   the next 2,048 words, so the last losses of a burst reach the DAQ late.
   BINS_LOST and POINTS_LOST hold the totals.
-- The link's head-word flag survives as a mutant. It changes only in which
-  core cycle a sent word frees its FIFO place, which the interface leaves
-  free, and shows only in which point a full FIFO drops.
 - The virus draws more than the workload without the pads by 2.0% only,
   because the power tool weighs the SRAMs' clock energy by independent pin
   probabilities.

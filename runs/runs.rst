@@ -58,6 +58,8 @@ views-2     b62ec43   hand-off views      +0.070     0          0.115   \-      
 hotspot-2   eb04933   hot-spot stage      \-         \-         \-      \-        0      100 straps       ir_hotspots.rst
 signoff-11  eb04933   whole, stage build  +0.070     0          0.115   \-        0      34.3% util.      signoff.rst
 release-t1  eb04933   release bars        +0.070     0          0.115   \-        0      34.3% util.      signoff.rst
+mutants-1   cdca1c2   mutants check       \-         \-         \-      \-        \-     \-               signoff.rst
+bench-1     cdca1c2   bench, coverage     \-         \-         \-      \-        \-     \-               signoff.rst
 checks-8    eb04933   project scripts     \-         \-         \-      \-        \-     \-               README.md
 views-3     eb04933   IR, maps, views     +0.070     0          0.115   \-        \-     \-               README.md
 ==========  ========  ==================  =========  =========  ======  ========  =====  ===============  =====================

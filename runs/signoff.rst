@@ -525,3 +525,63 @@ record check compares with runs/signoff.csv of record-3, whose figures
 hotspot-2 repeats (setup 0.069842 ns, hold 0.114694 ns, power 118.21 mW,
 wire length 3.2012 m). This is a trial and not release 1.0, which rests
 on a clean build (README, Release 1.0).
+
+
+mutants-1 and bench-1 (commit cdca1c2, RTL of afde3e9)
+-------------------------------------------------------
+
+From signoff-6 to signoff-11 the mutants check left the inverted head-word
+flag of the output link as a survivor::
+
+  note: survivor 3 (all): rtl/out_link.sv:76: u_core.u_out_link.sent_head_seen_q inverted
+
+The flag is a copy of the link's sent-word flag one core cycle late, and
+the FIFO frees a word in the cycle in which the sent-word flag is set and
+its copy is not. In normal operation
+the link's flags last two core cycles, and the inverted flag moves the free
+one cycle later. At a full FIFO that changes which point is dropped, which
+the scoreboard accepts as long as the loss words count it, and with one
+point every two cycles it changes nothing, because the point due one cycle
+after the launch is dropped and the next one is written either way. In test
+mode the link runs on clk and its flags last one cycle, so with the flag
+inverted the FIFO never frees a word and the link sends its first word
+again and again. No bench run sent FIFO words in test mode, only status
+words.
+
+The resets run now carries the 36 ambiguous points of one bin through the
+FIFO and the link in test mode, and checks each point once and in order and
+the words back to back once the FIFO takes no more writes. The *Karachi-ROC
+specification*, section Data flow, states the cycle in which a word frees
+its place. With the mutant written into a copy of the RTL (the flag's next
+value and reset value inverted), the resets run fails and every other run
+passes::
+
+  ERROR 138967.500 ns: test mode: 159 words from a bin of 36 points
+  ERROR 138967.500 ns: test mode: word 1 is ambiguous pass 0 row 192 column 448 bin 12 held 0 (46070030), expected ambiguous pass 0 row 192 column 449 bin 12 held 0 (46070431)
+  BENCH FAIL
+
+mutants-1 is ``signoff run signoff/roc_chip.toml --only mutants`` and
+bench-1 the same with ``--only bench,coverage``, both at cdca1c2::
+
+  PASS  mutants      2 of 2 items passed, 338 s
+          note: survivor 107 (control): rtl/mbist.sv:154: u_core.u_mbist.bist_running stuck at 1 in 'if (wait_q == 3'd0) begin', in the logic of u_core.u_mbist.bist_running
+  PASS  bench        16 of 16 items passed, 160 s
+  PASS  coverage     3 of 3 items passed, 165 s
+
+mutants.csv gives mutant 3 as caught by the resets run. The one survivor
+left is the BIST mutant that proof-1 proves equivalent.
+
+=====================================  ================  ======================
+Figure                                 signoff-11        mutants-1, bench-1
+=====================================  ================  ======================
+mutants caught, all                    96.7% (29 of 30)  100% (30 of 30)
+mutants caught, control                95% (19 of 20)    95% (19 of 20)
+coverage, lines                        99.8%             99.8% (1,212 of 1,214)
+coverage, branches                     99.8%             99.8% (417 of 418)
+resets run, simulated time             136 us            140 us
+all bench runs, rtl_simulation_s (a)   17.4 s            18.7 s
+=====================================  ================  ======================
+
+(a) Both on a machine busy with a chip build, the first at the commit before
+cdca1c2, so the difference is mostly load. The runs stay well inside the
+bench's 40 s.

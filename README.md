@@ -60,7 +60,7 @@ estimates.
 | bin interval (bench_bin_cycles) | <= 2.0 core cycles | 2.00 | afde3e9, signoff-11 |
 | output rate (bench_output_mpts) | >= 33.3 M points/s | 33.33 | afde3e9, signoff-11 |
 | coverage, lines and branches | >= 90% each | 99.8%, 99.8% (packer lines 555 and 556 not reached) | afde3e9, signoff-11 |
-| mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95% (2 survivors, one proved equivalent by proof-1) | afde3e9, signoff-11 |
+| mutants caught, all and control | >= 85%, >= 70% | 100%, 95% (1 survivor, proved equivalent by proof-1) | cdca1c2, mutants-1 |
 | cells, synthesis | about 31,000 (early estimate), ceiling 62,000 | 56,761 standard cells (56,833 with the signal pads), planned size corrected in the specification | afde3e9, size-1 and signoff-11 |
 | outline, die area (goal at RTL freeze) | <= 7,250,000 um2 | 7,246,864 um2 (2,692 um square) | afde3e9, signoff-11 |
 | core utilization after routing | <= 52% | 34.3% (cells and SRAMs) | afde3e9, signoff-11 |
@@ -245,15 +245,13 @@ colon: release, for release 1.0, which is not made.
   removes them and placement builds 7,091 of its own.
 - A loss total that misses the 2,048-word spacing waits for the next
   2,048 words, so the last losses of a burst are reported late.
-- Two mutants survive. The link's head-word flag changes only in which
-  core cycle a sent word frees its FIFO place, which the interface leaves
-  free, so it shows only in which point a full FIFO drops. The BIST's
-  bist_running held at 1 in the DISABLE state is equivalent, because the
-  flag is already 1 in every state but IDLE. `make proof-mbist` (run
-  proof-1) proves it by k-induction on a miter of the BIST controller
-  against a copy with that change, with every output equal from reset and
-  the induction closing at depth 4, and `make proof-mbist-cases` finds a
-  counterexample for the flag held at 1 in IDLE.
+- One mutant survives. The BIST's bist_running held at 1 in the DISABLE
+  state is equivalent, because the flag is already 1 in every state but
+  IDLE. `make proof-mbist` (run proof-1) proves it by k-induction on a
+  miter of the BIST controller against a copy with that change, with
+  every output equal from reset and the induction closing at depth 4,
+  and `make proof-mbist-cases` finds a counterexample for the flag held
+  at 1 in IDLE.
 - Lines 555 and 556 of the packer, where the loss total saturates, are
   not covered by any bench run. Saturation needs at least 1,458,889 bins
   (21.9 ms) of overload without a loss word, longer than any bench run.
