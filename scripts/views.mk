@@ -229,7 +229,7 @@ lef/roc_chip.lef
 lib/roc_chip_CORNER.lib
     write_timing_model, one session per corner
     scripts/views_model.tcl, from the corner's Liberty below, $(FINAL_ODB),
-    the corner's SPEF and constraints/func.sdc
+    the corner's SPEF and constraints/func.sdc without the board's driving cell
 
 timing/MODE/CORNER/summary.rpt, setup.rpt, hold.rpt, electrical.rpt
     worst slack, TNS and violating endpoints of setup and hold, report_checks -path_delay max and min

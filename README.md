@@ -162,7 +162,7 @@ made it. None of the views is committed.
 | SPEF per sign-off corner (OpenRCX, capacitance scaled by 1.12 at slow and 0.88 at fast) | spef/roc_chip_CORNER_openrcx.spef |
 | SDC per mode, with the files they source | sdc/constraints/func.sdc, shift.sdc, bist.sdc |
 | LEF abstract, bond pads as pins | lef/roc_chip.lef |
-| Liberty timing model per corner, func mode | lib/roc_chip_CORNER.lib |
+| Liberty timing model per corner, func mode, without the board's driving cell | lib/roc_chip_CORNER.lib |
 | timing reports per mode and corner, 5% OCV | timing/MODE/CORNER/summary.rpt, setup.rpt, hold.rpt, electrical.rpt |
 | IR maps, hot-spot record and sign-off's rail voltages | ir/ir_map_*.png (this build's, from `make ir-maps`), ir/ir_hotspots.rst, ir/ir_hotspots_table.rst (this build's, from `make check-hotspots`), ir/VDD.voltage.csv, ir/VSS.voltage.csv |
 | memory BIST on the final netlist | bist/bist_final.log |
