@@ -13,11 +13,35 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 SLOW_LIBS = $(shell $(ORFS) -s print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')
 MODES = func shift bist
 
-.PHONY: ci bench early signoff release synth floorplan place check-place check-place-cases check-floorplan cts check-clock-tree grt route gds post-route eco ir-before hotspot hotspot-stage layout-picture
+# flow stages
+# a stage runs its own recipe (synth-stage for synth) only when the stamp
+# of its inputs differs from the one recorded in build/flow/stamps after
+# its last run. A stage kept has its results dated ahead of every source,
+# so that the flow's date rules do not run it again.
+STAGES = synth floorplan place cts grt route gds post-route eco ir-before hotspot
+STAGE_STAMP = python3 scripts/stage_stamp.py --build $(BUILD) --variant $(FLOW_VARIANT) --ir-before $(IR_BEFORE_RUN) \
+    --makefile Makefile $(addprefix --makefile ,$(wildcard scripts/*.mk)) \
+    --set NUM_CORES=$(NUM_CORES) --set FLOW_HOME=$(FLOW_HOME) --set PDK_ROOT=$(PDK_ROOT) \
+    --set FLOW_VARIANT=$(FLOW_VARIANT) --set OPENROAD=$(OPENROAD) \
+    $(if $(findstring n,$(firstword -$(MAKEFLAGS))),--dry-run)
+
+.PHONY: ci bench early signoff release check-place check-place-cases check-floorplan check-clock-tree layout-picture \
+    stage-status stage-forget $(STAGES) $(STAGES:%=%-stage)
+
+$(STAGES):
+	@$(STAGE_STAMP) check $@ || $(MAKE) $@-stage
+	@$(STAGE_STAMP) record $@
+
+stage-status:
+	@$(STAGE_STAMP) status
+
+# the records of a stage and of every stage after it, or all of them
+stage-forget:
+	@$(STAGE_STAMP) forget $(STAGE)
 
 # cell count, with and without the buffers that synthesis leaves and the
 # floorplan stage removes
-synth:
+synth-stage:
 	$(ORFS) synth
 	awk '$$NF ~ /^sg13g2_/ || $$NF ~ /^RM_IHPSG13_/ { \
 	        if ($$NF ~ /^sg13g2_IOPad/) pads += $$1; \
@@ -26,11 +50,11 @@ synth:
 	    END { printf "synthesis: %d standard cells, %d of them buffers, %d without buffers; %d srams, %d pads\n", \
 	        cells, buffers, cells - buffers, srams, pads }' $(REPORTS)/synth_stat.txt | tee $(REPORTS)/synth_count.txt
 
-floorplan:
+floorplan-stage:
 	$(ORFS) floorplan
 
 # global placement, held to its constraints, macros and supplies
-place:
+place-stage:
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 	$(MAKE) check-place
 
@@ -89,7 +113,7 @@ check-floorplan:
 HOLD = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold.tcl
 CLOCK_TREE_CHECK = ROC_LIBS="$(SLOW_LIBS)" $(OPENROAD) -no_init -exit scripts/clock_tree.tcl
 
-cts:
+cts-stage:
 	$(ORFS) $(RESULTS)/4_1_cts.odb
 	$(MAKE) $(RESULTS)/4_cts.odb
 
@@ -119,6 +143,7 @@ check-clock-tree:
 # its name for the detailed router, and the slow corner's result is kept
 # beside it.
 grt: cts
+grt-stage:
 	$(ORFS) $(RESULTS)/5_1_grt.odb
 	$(MAKE) $(RESULTS)/5_1_grt_held
 
@@ -134,6 +159,7 @@ $(RESULTS)/5_1_grt_held: $(RESULTS)/5_1_grt.odb
 	touch $@
 
 route: grt
+route-stage:
 	$(ORFS) route
 
 # stream, seal ring and chip fill
@@ -158,6 +184,7 @@ endef
 # the flow's own stream of the routed chip; the seal ring and the chip fill
 # are added to the final variant's stream alone, which sign-off reads
 gds: route
+gds-stage:
 	$(ORFS) finish
 
 # post-route repair
@@ -173,6 +200,7 @@ ORFS_REPAIRED = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/co
 REPAIR_INPUTS = ROC_ODB=$(RESULTS)/6_final.odb ROC_SPEF=$(RESULTS)/6_final.spef ROC_PINS=$(REPAIRED)/shift_hold_pins.txt
 
 post-route: gds
+post-route-stage:
 	mkdir -p $(REPAIRED) $(REPAIRED_LOGS)
 	$(REPAIR_INPUTS) $(ORFS_REPAIRED) run RUN_SCRIPT=$(CURDIR)/flow/post_route_shift.tcl RUN_LOG_NAME_STEM=7_1_post_route_shift
 	$(REPAIR_INPUTS) ROC_ODB_OUT=$(REPAIRED)/6_1_fill.odb $(ORFS_REPAIRED) run \
@@ -193,6 +221,7 @@ ORFS_ECO = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.
     WORK_HOME=$(BUILD) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
 
 eco: post-route
+eco-stage:
 	mkdir -p $(ECO) $(ECO_LOGS)
 	ROC_ODB=$(REPAIRED)/6_final.odb ROC_SPEF=$(REPAIRED)/6_final.spef ROC_ODB_OUT=$(ECO)/6_1_fill.odb \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=8_1_eco
@@ -221,13 +250,12 @@ ORFS_HOTSPOT = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/con
 IR_BEFORE_RUN = $(CURDIR)/build/signoff-ir-before
 
 ir-before: eco
+ir-before-stage:
 	$(SIGNOFF) -D stage=$(ECO_VARIANT) --only power,ir --out $(IR_BEFORE_RUN) > $(IR_BEFORE_RUN).log 2>&1 || \
 	    { tail -20 $(IR_BEFORE_RUN).log; exit 1; }
 	tail -3 $(IR_BEFORE_RUN).log
 
 hotspot: ir-before
-	$(MAKE) hotspot-stage
-
 hotspot-stage:
 	mkdir -p $(HOTSPOT) $(HOTSPOT_LOGS)
 	ROC_ODB=$(ECO)/6_final.odb ROC_SPEF=$(ECO)/6_final.spef ROC_IR_BEFORE=$(IR_BEFORE_RUN)/ir \

@@ -1,0 +1,381 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import glob
+import hashlib
+import os
+import re
+import subprocess
+import sys
+import time
+
+# flow stages in order
+# inputs are the checkout's files that a stage reads beyond those of the
+# stages before it. Results are the names of its files in its folders,
+# needed are those the next stage reads, and own are those of its own
+# checks. A dated stage runs nothing but the flow's date rules and its checks.
+KIT_SCRIPTS = "$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/scripts"
+SEAL_AND_FILL = ["flow/chip_fill.py", KIT_SCRIPTS + "/sealring.py", KIT_SCRIPTS + "/filler.py"]
+FINAL = ["results/6_final.odb", "results/6_final.def", "results/6_final.spef", "results/6_final.sdc",
+         "results/6_final.gds"]
+
+STAGES = [
+    dict(name="synth", inputs=["rtl/*", "constraints/*", "flow/config.mk"],
+         results=["1_*", "clock_period.txt", "mem*.json", "synth_*"],
+         needed=["results/1_synth.odb", "results/1_synth.sdc", "results/1_2_yosys.v"],
+         own=["reports/synth_count.txt"], dated=True),
+    dict(name="floorplan",
+         inputs=["flow/setup.tcl", "flow/clock_root.tcl", "flow/pads.tcl", "flow/tracks.tcl",
+                 "flow/routing_layers.tcl", "flow/macros.tcl", "flow/rows.tcl", "flow/pdn.tcl"],
+         results=["2_*"], needed=["results/2_floorplan.odb", "results/2_floorplan.sdc"], dated=True),
+    dict(name="place", inputs=["flow/placed.tcl", "flow/scan_chains.tcl", "flow/check_place.tcl"],
+         results=["3_[123]_*", "check_place_*"], needed=["results/3_3_place_gp.odb"],
+         own=["logs/check_place_%s.log" % mode for mode in ("flow", "func", "shift", "bist")], dated=True),
+    dict(name="cts",
+         inputs=["flow/clock_trunk.tcl", "flow/cts.tcl", "flow/hold.tcl", "flow/delay_cell.tcl"],
+         results=["3_[!123]*", "4_*"], needed=["results/3_place.odb", "results/4_cts.sdc", "results/4_cts.odb"],
+         dated=True),
+    dict(name="grt", inputs=["flow/routing_layers.tcl", "flow/hold.tcl", "flow/delay_cell.tcl"],
+         results=["5_1_*", "congestion*", "grt_*", "route.guide"],
+         needed=["results/5_1_grt.sdc", "results/5_1_grt.odb", "results/5_1_grt_held"], dated=True),
+    dict(name="route", inputs=[], results=["5_[!1]*", "maze.log", "drt_*"],
+         needed=["results/5_route.odb", "results/5_route.sdc"], dated=True),
+    dict(name="gds", inputs=[], results=["6_*", "final_*", "cts_*"], needed=FINAL + ["logs/6_report.log"]),
+    dict(name="post-route", variant="post_route",
+         inputs=["flow/post_route_shift.tcl", "flow/post_route.tcl", "flow/route_changes.tcl",
+                 "flow/routing_layers.tcl", "flow/delay_cell.tcl"],
+         needed=FINAL),
+    dict(name="eco", variant="eco", inputs=["flow/eco.tcl", "flow/route_changes.tcl", "flow/routing_layers.tcl"]
+         + SEAL_AND_FILL, needed=FINAL + ["results/6_2_sealed.gds"]),
+    dict(name="ir-before", inputs=["design.json", "signoff/*.toml", "tb/*", "rtl/*", "constraints/*"],
+         needed=["ir/VDD.voltage.csv", "ir/VSS.voltage.csv"]),
+    dict(name="hotspot", variant="hotspot",
+         inputs=["flow/hotspot.tcl", "flow/hotspot_grid.tcl", "flow/route_changes.tcl", "flow/routing_layers.tcl"]
+         + SEAL_AND_FILL, needed=FINAL + ["results/6_2_sealed.gds"]),
+]
+NAMES = [stage["name"] for stage in STAGES]
+
+TOOLS = [["{FLOW_HOME}/../tools/install/OpenROAD/bin/openroad", "-version"],
+         ["{FLOW_HOME}/../tools/install/yosys/bin/yosys", "-V"],
+         ["{OPENROAD}", "-version"], ["klayout", "-v"], ["signoff", "--version"]]
+
+
+def file_hash(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def expand(pattern, settings):
+    pattern = pattern.replace("$PDK_ROOT", settings.get("PDK_ROOT", ""))
+    found = sorted(path for path in glob.glob(pattern) if os.path.isfile(path))
+    return found or [pattern]
+
+
+# makefile text of each stage
+# a stage's rules, and every variable and rule that they name, taken as
+# the blocks of lines between blank lines that hold them, without comments
+ASSIGNMENT = re.compile(r"^(?:override\s+|export\s+)?([A-Za-z_][\w.-]*)\s*(?::=|::=|\?=|\+=|=)")
+RULE = re.compile(r"^([^\t#:=][^:=#]*?)\s*::?(?!=)(.*)$")
+REFERENCE = re.compile(r"\$[({](?:call\s+)?([A-Za-z_][\w-]*)")
+SUB_MAKE = re.compile(r"\$\(MAKE\)((?:\s+[^\s;|&]+)+)")
+
+
+def makefile_blocks(paths):
+    blocks = []
+    for path in paths:
+        lines = []
+        for line in open(path):
+            line = line.rstrip()
+            if lines and lines[-1].endswith("\\"):
+                lines[-1] = lines[-1][:-1] + " " + line.strip()
+            else:
+                lines.append(line)
+        block = []
+        inside = False
+        for line in lines + [""]:
+            if line.startswith("define "):
+                inside = True
+            elif line == "endef":
+                inside = False
+            if line or inside:
+                if not line.lstrip().startswith("#") and not line.startswith("."):
+                    block.append(line)
+                continue
+            if block and block[0].startswith("\t") and blocks:
+                blocks[-1].extend(block)
+            elif block:
+                blocks.append(block)
+            block = []
+    return blocks
+
+
+def makefile_text(name, paths):
+    blocks = makefile_blocks(paths)
+    defines = {}
+    targets = {}
+    for index, block in enumerate(blocks):
+        inside = False
+        for line in block:
+            if inside:
+                inside = line != "endef"
+                continue
+            if line.startswith("define "):
+                defines.setdefault(line.split()[1], set()).add(index)
+                inside = True
+                continue
+            assignment = ASSIGNMENT.match(line)
+            if assignment:
+                defines.setdefault(assignment.group(1), set()).add(index)
+                continue
+            rule = RULE.match(line)
+            if rule and not line.startswith("\t"):
+                for target in rule.group(1).split():
+                    targets.setdefault(target, set()).add(index)
+
+    # stages before this one count through their stamps
+    chosen = set(targets.get(name, set()) | targets.get(name + "-stage", set()))
+    queue = list(chosen)
+    while queue:
+        found = set()
+        for line in blocks[queue.pop()]:
+            for word in REFERENCE.findall(line):
+                found |= defines.get(word, set())
+            rule = RULE.match(line)
+            named = rule.group(2).split() if rule and not line.startswith("\t") else []
+            for called in SUB_MAKE.findall(line) if line.startswith("\t") else []:
+                named += called.split()
+            for word in named:
+                if word not in NAMES:
+                    found |= targets.get(word, set())
+        queue.extend(found - chosen)
+        chosen |= found
+    return "\n".join("\n".join(blocks[index]) for index in sorted(chosen))
+
+
+# stamps
+# each stage's stamp covers the one before it, so a change reaches every
+# later stage
+def settings_lines(settings):
+    lines = ["%s=%s" % item for item in sorted(settings.items())]
+    overrides = os.environ.get("MAKEFLAGS", "").partition(" -- ")[2]
+    lines += ["override " + word for word in sorted(re.split(r"(?<!\\) ", overrides)) if word]
+    for command in TOOLS:
+        command = [part.format(**settings) for part in command]
+        try:
+            result = subprocess.run(command, capture_output=True, text=True, timeout=60)
+            output = (result.stdout + result.stderr).strip().splitlines()
+            lines.append("tool %s %s" % (command[0], output[0] if output else ""))
+        except (OSError, subprocess.SubprocessError):
+            lines.append("tool %s missing" % command[0])
+    return lines
+
+
+# a flow file that no stage names counts for synthesis, and so for every stage
+def stamps(settings, makefiles):
+    named = {path for stage in STAGES for path in stage["inputs"]}
+    unnamed = [path for path in sorted(glob.glob("flow/*")) if os.path.isfile(path) and path not in named]
+    common = settings_lines(settings)
+    chain = []
+    previous = ""
+    for stage in STAGES:
+        digest = hashlib.sha256()
+        digest.update(("stage %s\nafter %s\n" % (stage["name"], previous)).encode())
+        digest.update(("\n".join(common) + "\n").encode())
+        inputs = stage["inputs"] + (unnamed if stage["name"] == "synth" else [])
+        for path in sorted({found for pattern in inputs for found in expand(pattern, settings)}):
+            content = file_hash(path) if os.path.isfile(path) else "missing"
+            digest.update(("file %s %s\n" % (path, content)).encode())
+        digest.update(makefile_text(stage["name"], makefiles).encode())
+        previous = digest.hexdigest()
+        chain.append(previous)
+    return chain
+
+
+# results on disk
+class Build:
+    def __init__(self, arguments):
+        self.root = arguments.build
+        self.variant = arguments.variant
+        self.ir_before = arguments.ir_before
+        self.records = os.path.join(self.root, "stamps", self.variant)
+
+    def folders(self, stage):
+        if stage["name"] == "ir-before":
+            return {"": self.ir_before}
+        variant = stage.get("variant", self.variant)
+        return {kind: os.path.join(self.root, kind, "ihp-sg13g2", "roc_chip", variant)
+                for kind in ("results", "logs", "reports")}
+
+    def path(self, stage, name):
+        kind, _, rest = name.partition("/")
+        folders = self.folders(stage)
+        return os.path.join(folders[kind], rest) if kind in folders else os.path.join(folders[""], name)
+
+    def missing(self, stage, names):
+        return [name for name in names if not os.path.isfile(self.path(stage, name))]
+
+    def files(self, stage):
+        found = []
+        for folder in self.folders(stage).values():
+            for base, _, names in os.walk(folder):
+                for name in names:
+                    if "results" not in stage or any(fnmatch.fnmatch(name, pattern) for pattern in stage["results"]):
+                        found.append(os.path.join(base, name))
+        if stage["name"] == "ir-before" and os.path.isfile(self.ir_before + ".log"):
+            found.append(self.ir_before + ".log")
+        return found
+
+    def record(self, name):
+        try:
+            with open(os.path.join(self.records, name)) as stream:
+                return dict(line.split() for line in stream if line.strip())
+        except OSError:
+            return {}
+
+    def vouched(self, name):
+        return {self.record(later).get(name) for later in NAMES[NAMES.index(name):]} - {None}
+
+    # a stage redone leaves every record with the lines of the stages
+    # before it alone, which still stand for their results
+    def truncate(self, first):
+        for name in NAMES[first:]:
+            pending = os.path.join(self.records, name + ".pending")
+            if os.path.exists(pending):
+                os.remove(pending)
+        for name in NAMES:
+            record = self.record(name)
+            kept = [(stage, record[stage]) for stage in NAMES[:first] if stage in record]
+            if len(kept) == len(record):
+                continue
+            path = os.path.join(self.records, name)
+            if not kept:
+                os.remove(path)
+                continue
+            with open(path, "w") as stream:
+                stream.writelines("%s %s\n" % line for line in kept)
+
+
+# keep or redo
+def current(build, chain, index):
+    stage = STAGES[index]
+    return not build.missing(stage, stage["needed"]) and chain[index] in build.vouched(stage["name"])
+
+
+def decide(build, chain, index):
+    stage = STAGES[index]
+    name = stage["name"]
+    record = build.record(name)
+    missing = build.missing(stage, stage["needed"] + stage.get("own", []))
+    if record.get(name) == chain[index] and not missing:
+        return "kept", "inputs unchanged (stamp %s)" % chain[index][:12]
+    if stage.get("dated") and current(build, chain, index):
+        return "current", "results current, so only its own steps run"
+    changed = [earlier for earlier, stamp in zip(NAMES, chain[:index + 1]) if record.get(earlier) != stamp]
+    if not changed:
+        return "redo", "missing %s" % ", ".join(missing)
+    if changed[0] in record:
+        return "redo", "inputs of %s changed" % changed[0]
+    if not record or changed[0] == name:
+        return "redo", "no record"
+    return "redo", "%s redone since" % changed[0]
+
+
+def date_ahead(groups, inputs):
+    # one new date for each stage and old date, a microsecond apart, in
+    # stage order and then in the old order. Old dates alone would keep a
+    # stage dated ahead on its own in front of the stages after it.
+    order = sorted({(rank, os.stat(path).st_mtime_ns) for rank, group in enumerate(groups) for path in group})
+    span = 1000 * len(order)
+    newest = max([os.stat(path).st_mtime_ns for path in inputs if os.path.isfile(path)] + [0])
+    deadline = time.time() + 2
+    while time.time_ns() - span <= newest and time.time() < deadline:
+        time.sleep(0.01)
+    start = time.time_ns() - span
+    new = {key: start + 1000 * position for position, key in enumerate(order)}
+    for rank, group in enumerate(groups):
+        for path in group:
+            date = new[(rank, os.stat(path).st_mtime_ns)]
+            os.utime(path, ns=(date, date))
+
+
+def all_inputs(settings):
+    paths = set(glob.glob("flow/*"))
+    for stage in STAGES:
+        for pattern in stage["inputs"]:
+            paths.update(expand(pattern, settings))
+    return paths
+
+
+def check(build, chain, index, settings, dry_run):
+    stage = STAGES[index]
+    verdict, reason = decide(build, chain, index)
+    print("stage %s %s: %s" % (stage["name"], {"kept": "kept", "current": "run", "redo": "redone"}[verdict], reason))
+    if dry_run:
+        return verdict == "kept"
+
+    reach = index + 1
+    if verdict == "redo":
+        reach = 0
+        while reach < index and current(build, chain, reach):
+            reach += 1
+        build.truncate(reach)
+    date_ahead([build.files(earlier) for earlier in STAGES[:reach]], all_inputs(settings))
+
+    # the first stage has no stage before it to date ahead, so its old
+    # results are removed to make the flow run it again
+    if reach == 0:
+        results = build.folders(STAGES[0])["results"] + os.sep
+        for path in build.files(STAGES[0]):
+            if path.startswith(results):
+                os.remove(path)
+
+    os.makedirs(build.records, exist_ok=True)
+    pending = os.path.join(build.records, stage["name"] + ".pending")
+    if verdict == "kept":
+        if os.path.exists(pending):
+            os.remove(pending)
+        return True
+    with open(pending, "w") as stream:
+        stream.writelines("%s %s\n" % line for line in zip(NAMES[:index + 1], chain))
+    return False
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("command", choices=["check", "record", "status", "forget"])
+    parser.add_argument("stage", nargs="?", choices=NAMES)
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--variant", default="base")
+    parser.add_argument("--ir-before", required=True)
+    parser.add_argument("--makefile", action="append", default=[])
+    parser.add_argument("--set", action="append", default=[])
+    parser.add_argument("--dry-run", action="store_true")
+    arguments = parser.parse_args()
+    build = Build(arguments)
+    settings = dict(item.split("=", 1) for item in arguments.set)
+
+    if arguments.command == "forget":
+        build.truncate(NAMES.index(arguments.stage) if arguments.stage else 0)
+        return 0
+
+    if arguments.command == "record":
+        pending = os.path.join(build.records, arguments.stage + ".pending")
+        if not arguments.dry_run and os.path.exists(pending):
+            os.replace(pending, os.path.join(build.records, arguments.stage))
+        return 0
+
+    chain = stamps(settings, arguments.makefile)
+    if arguments.command == "status":
+        for index, name in enumerate(NAMES):
+            verdict, reason = decide(build, chain, index)
+            print("%-10s %-7s %s" % (name, verdict, reason))
+        return 0
+    index = NAMES.index(arguments.stage)
+    return 0 if check(build, chain, index, settings, arguments.dry_run) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -117,7 +117,8 @@ sign-off command's power and drop analysis of the ECO stage's chip into
 build/signoff-ir-before, then the hot-spot stage: straps and via stacks
 through the hot spots, clock buffers spread, their nets routed again, the
 seal ring and the chip fill). The sign-off configuration reads the
-hot-spot stage's chip, and `-D stage=eco` reads the ECO stage's.
+hot-spot stage's chip, and `-D stage=eco` reads the ECO stage's. A stage
+whose inputs are unchanged in content is kept (see Kept stages below).
 
 `make signoff` rebuilds every result from a clean checkout (the flow on
 8 threads, `NUM_CORES`), runs the whole sign-off command into
@@ -144,6 +145,64 @@ the chip after the hot-spot stage) and committed as written. The command's
 moves those figures is recorded again in the same commit.
 
 The design is flat, so there is no flat-timing script across levels.
+
+### Kept stages
+
+The flow stages (synth, floorplan, place, cts, grt, route, gds,
+post-route, eco, ir-before and hotspot) follow the content of their
+inputs, not their dates. When a stage ends, its stamp is recorded in
+build/flow/stamps. The stamp is a SHA-256 over the checkout's files that
+the stage reads, its own rules and variables in the Makefile, the
+settings that reach it and the stamp of the stage before it, so a change
+reaches every later stage. The settings are the thread count
+(`NUM_CORES`), the flow and kit paths, the flow variant, the versions of
+OpenROAD, Yosys, KLayout and the sign-off command, and every variable
+given on the make command line. A file in flow/ that no stage names
+counts for synthesis, and so for every stage.
+
+| Stage | Files read beyond those of the stages before it |
+|---|---|
+| synth | rtl/, constraints/, flow/config.mk |
+| floorplan | flow/setup.tcl, clock_root.tcl, pads.tcl, tracks.tcl, routing_layers.tcl, macros.tcl, rows.tcl, pdn.tcl |
+| place | flow/placed.tcl, scan_chains.tcl, check_place.tcl |
+| cts | flow/clock_trunk.tcl, cts.tcl, hold.tcl, delay_cell.tcl |
+| grt | flow/routing_layers.tcl, hold.tcl, delay_cell.tcl |
+| route, gds | none |
+| post-route | flow/post_route_shift.tcl, post_route.tcl, route_changes.tcl, routing_layers.tcl, delay_cell.tcl |
+| eco | flow/eco.tcl, route_changes.tcl, routing_layers.tcl, chip_fill.py, the kit's sealring.py and filler.py |
+| ir-before | design.json, signoff/*.toml, tb/, rtl/, constraints/ |
+| hotspot | flow/hotspot.tcl, hotspot_grid.tcl, route_changes.tcl, routing_layers.tcl, chip_fill.py, the kit's sealring.py and filler.py |
+
+Before a stage, its stamp is computed again. When it equals the record
+and the stage's results are there, make prints `stage NAME kept` and runs
+nothing for it. The results, logs and reports of that stage and of the
+stages before it are then dated ahead of every source, in stage order
+and in their old order within a stage, so that the flow's own date rules
+find nothing to redo when a later stage calls the flow. A build folder
+kept under a checkout laid anew, whose files all have new dates, is
+reused in this way.
+
+Otherwise the stage runs its recipe as before (`make NAME-stage`), after
+the records of it and of every later stage are dropped. The stages before
+it whose results still match are dated ahead first, so a stage that
+follows a kept one runs all of its steps (a change to flow/pdn.tcl runs
+the four floorplan steps again, not the grid step alone). Within the
+stage the flow decides its steps by dates as before. Synthesis has no
+stage before it, so its old results are removed when it must run again.
+A build folder made before these records has none, and its first run
+redoes every stage. From an empty build folder the stages run the same
+commands in the same order as before.
+
+`make signoff` reaches synthesis, floorplan and placement only through
+the flow's own rules in the clock tree stage, so on its build these
+three have no record of their own. The record of cts covers their
+results, and `make synth` or `make place` there runs only the cell count
+or the placement checks.
+
+`make stage-status` prints what each stage would do and why.
+`make stage-forget STAGE=NAME` drops the records of a stage and of every
+stage after it, so that they run again, and `make stage-forget` drops
+them all, which redoes the whole flow.
 
 ## Hand-off views
 
@@ -208,10 +267,20 @@ colon: release, for release 1.0, which is not made.
   into the ring, so that they no longer reach the ring. The worst drops
   are 0.32 mV (VDD) and 0.29 mV (VSS) above those of hotspot-1, whose
   straps reached it and failed DRC there; every hot spot is still cleared.
-- The project's stage targets after routing (post-route, eco, ir-before,
-  hotspot) always run again, and the flow's own steps follow file dates,
-  so a checkout laid anew over a kept build redoes every stage: no stage
-  is skipped by the content of its inputs.
+- The flow stages are kept by the content of their inputs (see Kept
+  stages). This has been tried on synthesis, floorplan, placement and the
+  clock tree stage only, with 4 threads: a first run, a second run that
+  keeps all three early stages, a run after every committed file was
+  touched and one in a fresh clone on the same build (all kept, and the
+  flow's own make then finds nothing to do), and a comment added to the
+  PDN script (synthesis kept, floorplan and placement redone). The stages
+  from global routing on have not run with the records, so their lists of
+  results and inputs are untried on a real build, and neither is the
+  first `make signoff` with them. Settings that reach the flow from the
+  environment, other than those named in Kept stages, are not seen.
+  `make size-report` still calls the flow's synthesis by dates, outside
+  the stages, so in a checkout laid anew it synthesizes again under the
+  records.
 - DRC takes about 3.8 hours: the kit's extra deck 0 and its latch-up deck
   run flat on one thread (3.4 and 3.8 hours in signoff-7).
 - The timing reports of `make views` read the flow's copy of the
