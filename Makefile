@@ -26,7 +26,7 @@ STAGE_STAMP = python3 scripts/stage_stamp.py --build $(BUILD) --variant $(FLOW_V
     $(if $(findstring n,$(firstword -$(MAKEFLAGS))),--dry-run)
 
 .PHONY: ci bench early signoff release check-place check-place-cases check-floorplan check-clock-tree layout-picture \
-    stage-status stage-forget $(STAGES) $(STAGES:%=%-stage)
+    stage-status stage-forget stage-stamp-cases $(STAGES) $(STAGES:%=%-stage)
 
 $(STAGES):
 	@$(STAGE_STAMP) check $@ || $(MAKE) $@-stage
@@ -38,6 +38,11 @@ stage-status:
 # the records of a stage and of every stage after it, or all of them
 stage-forget:
 	@$(STAGE_STAMP) forget $(STAGE)
+
+# the keep or redo of every stage on a fake build tree, after a new thread
+# count, a changed file, a missing result and damaged records
+stage-stamp-cases:
+	tests/cases/stage_stamp_cases.sh $(BUILD)/cases/stage_stamp
 
 # cell count, with and without the buffers that synthesis leaves and the
 # floorplan stage removes
@@ -273,7 +278,7 @@ early: place
 	$(SIGNOFF) --early $(PLACED) --out build/signoff-early
 
 # the test command of continuous integration
-ci: bench check-reset-x check-reset-x-cases synth early check-place-cases check-floorplan check-scan-cases
+ci: bench check-reset-x check-reset-x-cases stage-stamp-cases synth early check-place-cases check-floorplan check-scan-cases
 
 # the whole sign-off from a clean build, and the project's own checks on
 # the final database. The command runs in the background while the checks

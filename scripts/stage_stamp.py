@@ -54,6 +54,7 @@ STAGES = [
          + SEAL_AND_FILL, needed=FINAL + ["results/6_2_sealed.gds"]),
 ]
 NAMES = [stage["name"] for stage in STAGES]
+STAMP = re.compile(r"[0-9a-f]{64}")
 
 TOOLS = [["{FLOW_HOME}/../tools/install/OpenROAD/bin/openroad", "-version"],
          ["{FLOW_HOME}/../tools/install/yosys/bin/yosys", "-V"],
@@ -201,6 +202,7 @@ class Build:
         self.variant = arguments.variant
         self.ir_before = arguments.ir_before
         self.records = os.path.join(self.root, "stamps", self.variant)
+        self.damaged = set()
 
     def folders(self, stage):
         if stage["name"] == "ir-before":
@@ -228,12 +230,19 @@ class Build:
             found.append(self.ir_before + ".log")
         return found
 
+    # an empty record or one with a line that is not a stage and a whole
+    # stamp is taken as none, so that its stage is redone and the record
+    # written again
     def record(self, name):
         try:
             with open(os.path.join(self.records, name)) as stream:
-                return dict(line.split() for line in stream if line.strip())
+                lines = [line.split() for line in stream if line.strip()]
         except OSError:
             return {}
+        if not lines or not all(len(line) == 2 and line[0] in NAMES and STAMP.fullmatch(line[1]) for line in lines):
+            self.damaged.add(name)
+            return {}
+        return dict(lines)
 
     def vouched(self, name):
         return {self.record(later).get(name) for later in NAMES[NAMES.index(name):]} - {None}
@@ -248,7 +257,7 @@ class Build:
         for name in NAMES:
             record = self.record(name)
             kept = [(stage, record[stage]) for stage in NAMES[:first] if stage in record]
-            if len(kept) == len(record):
+            if len(kept) == len(record) and name not in self.damaged:
                 continue
             path = os.path.join(self.records, name)
             if not kept:
@@ -271,6 +280,8 @@ def decide(build, chain, index):
     missing = build.missing(stage, stage["needed"] + stage.get("own", []))
     if record.get(name) == chain[index] and not missing:
         return "kept", "inputs unchanged (stamp %s)" % chain[index][:12]
+    if name in build.damaged:
+        return "redo", "record damaged"
     if stage.get("dated") and current(build, chain, index):
         return "current", "results current, so only its own steps run"
     changed = [earlier for earlier, stamp in zip(NAMES, chain[:index + 1]) if record.get(earlier) != stamp]
@@ -332,13 +343,10 @@ def check(build, chain, index, settings, dry_run):
             if path.startswith(results):
                 os.remove(path)
 
-    os.makedirs(build.records, exist_ok=True)
-    pending = os.path.join(build.records, stage["name"] + ".pending")
     if verdict == "kept":
-        if os.path.exists(pending):
-            os.remove(pending)
         return True
-    with open(pending, "w") as stream:
+    os.makedirs(build.records, exist_ok=True)
+    with open(os.path.join(build.records, stage["name"] + ".pending"), "w") as stream:
         stream.writelines("%s %s\n" % line for line in zip(NAMES[:index + 1], chain))
     return False
 
@@ -366,6 +374,13 @@ def main():
         if not arguments.dry_run and os.path.exists(pending):
             os.replace(pending, os.path.join(build.records, arguments.stage))
         return 0
+
+    # a pending stamp left by a failed run is removed first, so that a check
+    # that stops on an error leaves none for the record after the stage
+    if arguments.command == "check" and not arguments.dry_run:
+        pending = os.path.join(build.records, arguments.stage + ".pending")
+        if os.path.exists(pending):
+            os.remove(pending)
 
     chain = stamps(settings, arguments.makefile)
     if arguments.command == "status":

@@ -105,9 +105,10 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run signoff/roc_chip.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset check and its
-failing case, synthesis, placement with its checks and their failing
-copy, `signoff run --early` on the placed database, the floorplan check
-with its broken copy, and the scan shift check with its broken copy.
+failing case, the failing cases of the kept stages, synthesis,
+placement with its checks and their failing copy, `signoff run --early`
+on the placed database, the floorplan check with its broken copy, and
+the scan shift check with its broken copy.
 
 Flow targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route`, `make gds`, `make post-route` (repair on the
@@ -203,6 +204,15 @@ or the placement checks.
 `make stage-forget STAGE=NAME` drops the records of a stage and of every
 stage after it, so that they run again, and `make stage-forget` drops
 them all, which redoes the whole flow.
+
+A record that is empty or holds a line other than a stage name and a
+whole stamp counts as none, so its stage is redone and the record is
+written again. `make stage-stamp-cases` (part of `make ci`) runs the
+stages on a fake build tree without the flow, and fails unless a
+recorded build is kept with its results dated ahead in stage order, and
+a new thread count, a changed file, a missing result or a damaged record
+redoes its stage and every later one while the stages before it are
+kept.
 
 ## Hand-off views
 
