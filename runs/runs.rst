@@ -62,6 +62,8 @@ mutants-1   cdca1c2   mutants check       \-         \-         \-      \-      
 bench-1     cdca1c2   bench, coverage     \-         \-         \-      \-        \-     \-               signoff.rst
 checks-8    eb04933   project scripts     \-         \-         \-      \-        \-     \-               README.md
 views-3     eb04933   IR, maps, views     +0.070     0          0.115   \-        \-     \-               README.md
+release-1   5decd57   release bars        +0.070     0          0.115   \-        0      34.3% util.      signoff.rst
+stamps-1    3b2c309   kept stages         \-         \-         \-      \-        \-     \-               signoff.rst
 ==========  ========  ==================  =========  =========  ======  ========  =====  ===============  =====================
 
 (a) A trial global route of the place-1 netlist, not of place-2.
@@ -119,3 +121,8 @@ signoff-11's ir folder. views-3's first attempt failed in check-ir-cases:
 its broken copy lowered the first pin of the VDD file, which on this
 chip is a filler's, and the script leaves fillers out; the case now
 lowers the first pin of another cell.
+
+Runs signoff-12 and release-1 are release 1.0's: `make signoff` in a
+fresh clone of 15e430d with an empty build folder, and `make release` in
+a clone of 5decd57 (15e430d with signoff/pending emptied) on the same
+build. stamps-1 ran on a copy of that build.

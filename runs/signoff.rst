@@ -585,3 +585,68 @@ all bench runs, rtl_simulation_s (a)   17.4 s            18.7 s
 (a) Both on a machine busy with a chip build, the first at the commit before
 cdca1c2, so the difference is mostly load. The runs stay well inside the
 bench's 40 s.
+
+release-1 (release bars on the clean build of signoff-12, commit 5decd57)
+-------------------------------------------------------------------------
+
+Commit 5decd57 is 15e430d with signoff/pending emptied, and nothing else.
+`make release` ran in a clone of it whose build folder is that of
+signoff-12, the clean `make signoff` of 15e430d, once the hot-spot stage
+had written the final chip and the whole command had started beside it.
+It ran from 05:20 to 05:52 (32 minutes)::
+
+  PASS  drc          3 of 3 items passed, 1772 s
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+          note: not counted: 1207 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+  PASS  lvs          20 of 20 items passed, 1942 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS roc_chip: 31 passed; not applicable: rebuilt, levels, faults
+
+report.json gives release true and no check left out. The command's
+figures equal those of hotspot-2 and record-3 to the last digit: setup
++0.069842 ns (func and bist, slow corner), hold +0.114694 ns (func and
+bist, fast corner), 3,201,179.67 um of wire, 118.21 mW at the virus load
+and 0.543% of static drop on VDD. The clean build repeats the chip of
+hotspot-2 in every figure that the command records; its GDS was not
+compared with hotspot-2's, whose build is gone. The release bars leave
+out the kit's extra DRC rules at this size, and the whole command of
+signoff-12 runs them.
+
+stamps-1 (flow stages kept by content, on a copy of signoff-12's build, commit 3b2c309)
+------------------------------------------------------------------------------------------
+
+The build folder of signoff-12 (flow results and the before run) was
+copied with its dates into a folder of its own, under a fresh clone of
+3b2c309. That build predates the stage records, so records matching its
+results were written for every stage from the stamps of 3b2c309, as a
+successful run writes them. `make stage-status` then gave every stage
+from cts to hotspot as kept. Synthesis and placement show as current,
+because `make signoff` never runs their own checks (the cell count and
+the placement checks), whose outputs the records ask for.
+
+Every tracked file of the clone was then touched, as a checkout laid anew
+leaves them, and `make hotspot` ran in 13 seconds::
+
+  stage cts kept: inputs unchanged (stamp 913de2d49c8f)
+  ...
+  stage ir-before kept: inputs unchanged (stamp f92723d0c416)
+  stage hotspot kept: inputs unchanged (stamp 7a18d369b2e4)
+
+Asked after that for the clock tree and routed databases, the flow's own
+make found them up to date. It merged the routed chip's stream again
+(15 seconds), which it does on every call, since that step depends on a
+phony target of the flow.
+
+A comment line was then added to the hot-spot stage's strap script, and
+`make hotspot` kept every stage up to ir-before and redid the hot-spot
+stage alone (`stage hotspot redone: inputs of hotspot changed`, 06:03 to
+06:41 on 8 threads). Its database and DEF are byte for byte those of
+signoff-12, its SPEF differs only in the date line, and strmcmp finds
+its sealed and filled GDS equal to signoff-12's (and fails on the ECO
+stage's GDS against it). The stage's record was written, and a last
+`make stage-status` gave hotspot as kept.
+
+The stages before cts were not run through their own targets on this
+build, and the first `make signoff` from an empty build with the records
+has not run.

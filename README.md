@@ -37,9 +37,13 @@ every mode with setup at +0.070 ns (runs/ir_hotspots.rst). Its first run,
 hotspot-1, failed DRC at eight strap ends by the pads' feeds into the
 core ring (run signoff-10); eb04933 keeps the straps clear of them.
 
-Release 1.0 is not made: the clean `make signoff` from an empty build
-with the stage (about six and a half hours) has not been run at a commit
-with the stage's mend (see Release 1.0 below).
+Release 1.0 is under way (see Release 1.0 below). A clean `make
+signoff` of 15e430d from an empty build (run signoff-12) rebuilt the chip
+of hotspot-2 in 2 hours 9 minutes, and the release bars on that build
+(run release-1, commit 5decd57, which is 15e430d with signoff/pending
+emptied) give SIGNOFF PASS with 31 checks and the same figures to the last
+digit. The whole command of signoff-12, with the kit's extra DRC rules,
+had not ended when this was written.
 
 At freeze the die is 2,692 um square (7.25 mm2) with 100 pads, the core
 is 1,990 um square (3.96 mm2), and cells and SRAMs take 34.3% of the
@@ -80,7 +84,7 @@ estimates.
 | DRC of the GDS | clean | clean, every deck with the kit's extra rules (1,207 Pad.fR markers of the kit's bond pads, which sign-off does not count); density: active 39.79% | afde3e9, eb04933, signoff-11 |
 | memory BIST through the downlink, final netlist | every SRAM passes | all 14 SRAMs pass both tests, zero-delay simulation of the routed netlist; sign-off's gate-level runs pass too | afde3e9, eb04933, views-3 and signoff-11 |
 | whole sign-off command, every mode and corner | SIGNOFF PASS | SIGNOFF PASS with 31 checks on the chip after the hot-spot stage; SIGNOFF PASS, 30 checks, on the chip after the ECO stage | afde3e9, eb04933, signoff-11; 2a47d8c, signoff-8 |
-| release bars (`signoff run --release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS, 31 checks, with signoff/pending emptied (a trial: release 1.0 rests on a clean build) | afde3e9, eb04933, release-t1 |
+| release bars (`signoff run --release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS, 31 checks, signoff/pending empty, on the clean build of signoff-12 | afde3e9, 5decd57, release-1 |
 
 Runs signoff-7 and signoff-8 are the whole command on the chip after the
 ECO stage. Runs hotspot-2, signoff-11, release-t1, checks-8 and views-3
@@ -241,22 +245,22 @@ the flow and sign-off do (see Open items for the kit's later revision).
 
 ## Release 1.0
 
-Release 1.0 is not made. It is to be the commit at which `make signoff`
-from a clean checkout and an empty build gives SIGNOFF PASS with every
-project script passing, and `make release` on the same build gives
-SIGNOFF PASS with signoff/pending empty. On this machine that is the flow
-on 8 threads (about 90 minutes), the before run and the hot-spot stage
-(about 45 minutes), the whole command (about 3.8 hours, most of it the
-kit's extra DRC decks) with the scripts beside it, and the views after
-it: about six and a half hours. The release bars took 38 minutes in
-release-t1 and can run beside the whole command.
+Release 1.0 is the chip that `make signoff` builds from a clean checkout
+and an empty build folder, with SIGNOFF PASS from the whole command and
+every project script passing, and SIGNOFF PASS from `make release` on the
+same build with signoff/pending empty.
 
-On the build of signoff-7 (the clean `make signoff` of 18fea22, whose
-flow up to the ECO stage is unchanged since), the chip of the stage of
-eb04933 passes the whole command (signoff-11), the release bars
-(release-t1, with signoff/pending emptied) and the project's scripts
-(checks-8 and views-3). Nothing else is known to stand between it and the
-release.
+| Step | Commit | Run | Result |
+|---|---|---|---|
+| flow to the routed chip, repair, ECO, before run, hot-spot stage, seal and fill (8 threads) | 15e430d | signoff-12 | 02:47 to 04:56, 2 hours 9 minutes |
+| project scripts beside the command | 15e430d | checks-9 | every script passes, with the figures of checks-8 |
+| release bars, `make release` | 5decd57 (15e430d with signoff/pending emptied) | release-1 | SIGNOFF PASS, 31 checks, in 32 minutes |
+| whole command, with the kit's extra DRC rules | 15e430d | signoff-12 | not ended when this was written |
+| IR comparison, maps and hand-off views after the command | 15e430d | views-4 | not run yet |
+
+Release 1.0 is not made until the whole command and the views have
+passed. Every figure that the command records on the clean build equals
+that of hotspot-2, on which signoff-11 passed the whole command.
 
 ## Open items
 
@@ -264,33 +268,29 @@ The sign-off command fails no item on the chip of signoff-11, and
 signoff/pending holds one row, under a key of the project's without a
 colon: release, for release 1.0, which is not made.
 
-- Release 1.0 rests on a clean `make signoff` with the hot-spot stage
-  from an empty build, and `make release` on that build. Neither has run
-  at eb04933 or later. The runs that stand in are on the build of
-  signoff-7, the clean `make signoff` of 18fea22, whose flow up to the ECO
-  stage has not changed since: the stage of eb04933 on it (hotspot-2), the
-  whole command (signoff-11), the release bars with signoff/pending
-  emptied (release-t1, SIGNOFF PASS) and the project's scripts (checks-8,
-  views-3). The `signoff` target, which now runs the scripts beside the
-  command, has not run whole in that form.
+- Release 1.0 waits for the whole command of signoff-12 and the views
+  after it (see Release 1.0). The release bars have passed on its clean
+  build (release-1).
 - The hot-spot stage cuts back 14 TopMetal2 straps at the pads' feeds
   into the ring, so that they no longer reach the ring. The worst drops
   are 0.32 mV (VDD) and 0.29 mV (VSS) above those of hotspot-1, whose
   straps reached it and failed DRC there; every hot spot is still cleared.
 - The flow stages are kept by the content of their inputs (see Kept
-  stages). This has been tried on synthesis, floorplan, placement and the
-  clock tree stage only, with 4 threads: a first run, a second run that
-  keeps all three early stages, a run after every committed file was
-  touched and one in a fresh clone on the same build (all kept, and the
-  flow's own make then finds nothing to do), and a comment added to the
-  PDN script (synthesis kept, floorplan and placement redone). The stages
-  from global routing on have not run with the records, so their lists of
-  results and inputs are untried on a real build, and neither is the
-  first `make signoff` with them. Settings that reach the flow from the
-  environment, other than those named in Kept stages, are not seen.
-  `make size-report` still calls the flow's synthesis by dates, outside
-  the stages, so in a checkout laid anew it synthesizes again under the
-  records.
+  stages). On the early stages this was tried with 4 threads: a first
+  run, a second run that keeps synthesis, floorplan and placement, a run
+  after every committed file was touched and one in a fresh clone on the
+  same build (all kept, and the flow's own make then finds nothing to
+  do), and a comment added to the PDN script (synthesis kept, floorplan
+  and placement redone). Run stamps-1, on a copy of the clean build of
+  signoff-12 with records written for it, kept every stage from cts to
+  hotspot after every file was touched, and redid the hot-spot stage
+  alone after its strap script changed, with a database equal to
+  signoff-12's and a GDS that strmcmp finds equal. The first `make
+  signoff` from an empty build with the records has not run. Settings
+  that reach the flow from the environment, other than those named in
+  Kept stages, are not seen. `make size-report` still calls the flow's
+  synthesis by dates, outside the stages, so in a checkout laid anew it
+  synthesizes again under the records.
 - DRC takes about 3.8 hours: the kit's extra deck 0 and its latch-up deck
   run flat on one thread (3.4 and 3.8 hours in signoff-7).
 - The timing reports of `make views` read the flow's copy of the
