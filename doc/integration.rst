@@ -556,10 +556,12 @@ feed no core cell.
 Known limits and open items
 ---------------------------
 
-The chip after the hot-spot stage is signed off: run signoff-11, the
-whole sign-off command on the chip of run hotspot-2, gives SIGNOFF PASS with 31 checks (the
-sign-off runs record in runs/). Release 1.0, a clean build and sign-off
-of that chip from an empty build with the release bars, is not made yet.
+Release 1.0 is signed off: a clean ``make signoff`` of commit 15e430d
+from an empty build (run signoff-12) gives SIGNOFF PASS with 31 checks and
+every project script passing, and the release bars on that build (run
+release-1, commit 5decd57) give SIGNOFF PASS with nothing open. Every
+figure the command records equals that of run hotspot-2, which the
+figures of this document name.
 
 The open items that bear on the board and the DAQ are these:
 

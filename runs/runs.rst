@@ -62,6 +62,9 @@ mutants-1   cdca1c2   mutants check       \-         \-         \-      \-      
 bench-1     cdca1c2   bench, coverage     \-         \-         \-      \-        \-     \-               signoff.rst
 checks-8    eb04933   project scripts     \-         \-         \-      \-        \-     \-               README.md
 views-3     eb04933   IR, maps, views     +0.070     0          0.115   \-        \-     \-               README.md
+signoff-12  15e430d   whole, clean build  +0.070     0          0.115   \-        0      34.3% util.      signoff.rst
+checks-9    15e430d   project scripts     \-         \-         \-      \-        \-     \-               signoff.rst
+views-4     15e430d   IR, maps, views     +0.070     0          0.115   \-        \-     \-               signoff.rst
 release-1   5decd57   release bars        +0.070     0          0.115   \-        0      34.3% util.      signoff.rst
 stamps-1    3b2c309   kept stages         \-         \-         \-      \-        \-     \-               signoff.rst
 ==========  ========  ==================  =========  =========  ======  ========  =====  ===============  =====================

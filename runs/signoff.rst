@@ -650,3 +650,54 @@ stage's GDS against it). The stage's record was written, and a last
 The stages before cts were not run through their own targets on this
 build, and the first `make signoff` from an empty build with the records
 has not run.
+
+signoff-12 (make signoff from a clean checkout of 15e430d, release 1.0)
+-----------------------------------------------------------------------
+
+`make signoff` ran in a fresh clone of 15e430d with an empty build folder,
+on 8 threads. The flow rebuilt every stage in 2 hours 9 minutes: the
+routed chip at 03:29, post-route repair at 03:43, the ECO stage sealed
+and filled at 04:15, the before run at 04:22, and the hot-spot stage,
+sealed and filled, at 04:56. The stage added the 100 straps of hotspot-2
+(14 cut back, none left out), 6,795 via stacks and 610 TopVia1 arrays,
+and moved 49 clock buffers. The whole command started at 04:56, with the
+project's scripts beside it (checks-9), and ended at 09:16::
+
+  PASS  frozen       4 of 4 items passed, 349 s
+  PASS  ir           2 of 2 items passed, 693 s
+  PASS  lvs          20 of 20 items passed, 1976 s
+  PASS  drc          3 of 3 items passed, 15625 s
+          note: not counted: 1207 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS roc_chip: 31 passed; not applicable: rebuilt, levels, faults
+
+Every figure that report.json records equals those of hotspot-2 and
+release-1: setup +0.069842 ns, hold +0.114694 ns, 3,201,179.67 um of wire,
+118.21 mW at the virus load and 0.543% (6.51 mV) of static drop on VDD.
+The record check passes against runs/signoff.csv of record-3. DRC ran the
+main deck and the kit's extra rules, split into six decks by this version
+of the command (1.6d); decks 1, 2, 3 and 5 ended by 05:38, and decks 0
+and 4 (one thread each) ran until 09:03 and 09:16 (14,147 s and 14,929 s). Every lyrdb report is empty
+but for the 1,207 Pad.fR markers of the bond pads, which sign-off does
+not count.
+
+checks-9, the scripts beside the command, ended with the figures of
+checks-8: the four-state reset check and its failing copy; clock
+insertion 2.802 ns and skew 0.371 ns, and the failing limit; scan shift
+through all 16 chains and the broken copy failing on chains 3, 5 and 12
+alone; the virus at 118.85 mW against the workload's 110.89 mW (92.69
+against 90.89 mW without the pads), and the swapped runs failing; the
+failing cases of the hot-spot comparison and of the BIST simulation.
+views-4, the scripts after the command, passed on the command's ir
+folder: the drop limit (VDD 6.51 mV, 0.543%; VSS 4.95 mV, 0.413%) and its
+failing copy, the hot-spot comparison against the before run of this
+build (77 of 77 VDD and 56 of 56 VSS hot spots cleared, none new), the IR
+maps, and `make views`, which built every view. The BIST simulation of
+the final netlist passes all 14 SRAMs (zero-delay), and the views' timing
+reports equal sign-off's: setup +0.070 ns (func and bist, slow corner),
++2.823 ns (shift), hold +0.115 ns (func and bist, fast corner), +0.118 ns
+(shift), with the 19 board-facing pad pins over their Liberty slew and
+capacitance limits as in views-3.
+
+The make target ended with exit code 0 at 09:28.

@@ -20,13 +20,15 @@ runs/ holds the table of runs and their records.
 
 ## Status
 
-The chip after the hot-spot stage is signed off. Run signoff-11, the
-whole sign-off command in every mode at every corner, DRC with the kit's
-extra rules and LVS among them, gives SIGNOFF PASS with 31 checks on the chip of run
-hotspot-2 (commit eb04933, on the build of 18fea22). A trial of the
-release bars on the same build (run release-t1, `signoff run --release`
-with signoff/pending emptied) gives SIGNOFF PASS with 31 checks. The RTL
-is frozen at commit afde3e9 (see the specification's RTL freeze section).
+Release 1.0 is made. A clean `make signoff` of commit 15e430d from an
+empty build folder (run signoff-12) builds the chip after the hot-spot
+stage, passes the whole sign-off command in every mode at every corner,
+DRC with the kit's extra rules and LVS among them (SIGNOFF PASS, 31
+checks), and passes every project script and the hand-off views. `make
+release` on the same build (run release-1, commit 5decd57, which is
+15e430d with signoff/pending emptied) gives SIGNOFF PASS with 31 checks
+and nothing open. The RTL is frozen at commit afde3e9 (see the
+specification's RTL freeze section).
 
 The hot-spot stage (`make hotspot`) adds 100 TopMetal1 and TopMetal2
 straps with their via arrays and 6,795 via stacks through the IR hot
@@ -36,14 +38,6 @@ stage. It clears every hot spot: the worst drop falls from 0.646% to
 every mode with setup at +0.070 ns (runs/ir_hotspots.rst). Its first run,
 hotspot-1, failed DRC at eight strap ends by the pads' feeds into the
 core ring (run signoff-10); eb04933 keeps the straps clear of them.
-
-Release 1.0 is under way (see Release 1.0 below). A clean `make
-signoff` of 15e430d from an empty build (run signoff-12) rebuilt the chip
-of hotspot-2 in 2 hours 9 minutes, and the release bars on that build
-(run release-1, commit 5decd57, which is 15e430d with signoff/pending
-emptied) give SIGNOFF PASS with 31 checks and the same figures to the last
-digit. The whole command of signoff-12, with the kit's extra DRC rules,
-had not ended when this was written.
 
 At freeze the die is 2,692 um square (7.25 mm2) with 100 pads, the core
 is 1,990 um square (3.96 mm2), and cells and SRAMs take 34.3% of the
@@ -80,10 +74,10 @@ estimates.
 | the same without the pads | virus > workload | +1.79 mW (92.69 against 90.89 mW) | afde3e9, eb04933, checks-8 |
 | scan shift through every chain | 16 chains pass | 16 of 16, 6,766 flops, routed netlist | afde3e9, eb04933, checks-8 |
 | no unknown control output after reset | none | none | afde3e9, checks-8 |
-| LVS of the GDS | clean | clean, 20 items | afde3e9, eb04933, signoff-11 |
-| DRC of the GDS | clean | clean, every deck with the kit's extra rules (1,207 Pad.fR markers of the kit's bond pads, which sign-off does not count); density: active 39.79% | afde3e9, eb04933, signoff-11 |
+| LVS of the GDS | clean | clean, 20 items | afde3e9, eb04933, signoff-11; 15e430d, signoff-12 |
+| DRC of the GDS | clean | clean, every deck with the kit's extra rules (1,207 Pad.fR markers of the kit's bond pads, which sign-off does not count); density: active 39.79% | afde3e9, eb04933, signoff-11; 15e430d, signoff-12 |
 | memory BIST through the downlink, final netlist | every SRAM passes | all 14 SRAMs pass both tests, zero-delay simulation of the routed netlist; sign-off's gate-level runs pass too | afde3e9, eb04933, views-3 and signoff-11 |
-| whole sign-off command, every mode and corner | SIGNOFF PASS | SIGNOFF PASS with 31 checks on the chip after the hot-spot stage; SIGNOFF PASS, 30 checks, on the chip after the ECO stage | afde3e9, eb04933, signoff-11; 2a47d8c, signoff-8 |
+| whole sign-off command, every mode and corner | SIGNOFF PASS | SIGNOFF PASS with 31 checks on the clean build of release 1.0; the same on hotspot-2 (signoff-11) | afde3e9, 15e430d, signoff-12 |
 | release bars (`signoff run --release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS, 31 checks, signoff/pending empty, on the clean build of signoff-12 | afde3e9, 5decd57, release-1 |
 
 Runs signoff-7 and signoff-8 are the whole command on the chip after the
@@ -245,32 +239,38 @@ the flow and sign-off do (see Open items for the kit's later revision).
 
 ## Release 1.0
 
-Release 1.0 is the chip that `make signoff` builds from a clean checkout
-and an empty build folder, with SIGNOFF PASS from the whole command and
-every project script passing, and SIGNOFF PASS from `make release` on the
-same build with signoff/pending empty.
+Release 1.0 is commit 5decd57: the chip that `make signoff` builds from a
+clean checkout of 15e430d and an empty build folder, signed off by the
+whole command with every project script passing, and by the release bars
+on the same build with signoff/pending empty. 5decd57 differs from 15e430d
+only in that empty file. Later commits change the bench, the views'
+Liberty models and the build's stage records, not the chip.
 
 | Step | Commit | Run | Result |
 |---|---|---|---|
 | flow to the routed chip, repair, ECO, before run, hot-spot stage, seal and fill (8 threads) | 15e430d | signoff-12 | 02:47 to 04:56, 2 hours 9 minutes |
-| project scripts beside the command | 15e430d | checks-9 | every script passes, with the figures of checks-8 |
-| release bars, `make release` | 5decd57 (15e430d with signoff/pending emptied) | release-1 | SIGNOFF PASS, 31 checks, in 32 minutes |
-| whole command, with the kit's extra DRC rules | 15e430d | signoff-12 | not ended when this was written |
-| IR comparison, maps and hand-off views after the command | 15e430d | views-4 | not run yet |
+| whole command, with the kit's extra DRC rules | 15e430d | signoff-12 | SIGNOFF PASS, 31 checks, 04:56 to 09:16 (DRC 15625 s) |
+| project scripts beside the command | 15e430d | checks-9 | every script and failing case passes, with the figures of checks-8 |
+| IR comparison, maps and hand-off views after the command | 15e430d | views-4 | every script passes and every view is built, by 09:28 |
+| release bars, `make release` | 5decd57 | release-1 | SIGNOFF PASS, 31 checks, nothing open, in 32 minutes |
 
-Release 1.0 is not made until the whole command and the views have
-passed. Every figure that the command records on the clean build equals
-that of hotspot-2, on which signoff-11 passed the whole command.
+Every figure that the command records on the clean build equals that of
+hotspot-2, on which signoff-11 had passed. The release bars leave out the
+kit's extra DRC rules at this size, and the whole command runs them.
+Every check of the command passes on the release, and signoff/pending is
+empty. What the release does not cover is listed under Open items, the
+main ones being setup at the slow corner with the kit's later
+standard-cell Liberty (-0.035 ns in run views-1, on the chip before the
+hot-spot stage, where sign-off read +0.123 ns with the flow's copy), the
+zero-delay BIST simulation of the final
+netlist, and the virus's margin of 2.0% over the workload without the
+pads.
 
 ## Open items
 
-The sign-off command fails no item on the chip of signoff-11, and
-signoff/pending holds one row, under a key of the project's without a
-colon: release, for release 1.0, which is not made.
+The sign-off command fails no item on the chip of release 1.0, and
+signoff/pending is empty.
 
-- Release 1.0 waits for the whole command of signoff-12 and the views
-  after it (see Release 1.0). The release bars have passed on its clean
-  build (release-1).
 - The hot-spot stage cuts back 14 TopMetal2 straps at the pads' feeds
   into the ring, so that they no longer reach the ring. The worst drops
   are 0.32 mV (VDD) and 0.29 mV (VSS) above those of hotspot-1, whose
@@ -291,8 +291,9 @@ colon: release, for release 1.0, which is not made.
   Kept stages, are not seen. `make size-report` still calls the flow's
   synthesis by dates, outside the stages, so in a checkout laid anew it
   synthesizes again under the records.
-- DRC takes about 3.8 hours: the kit's extra deck 0 and its latch-up deck
-  run flat on one thread (3.4 and 3.8 hours in signoff-7).
+- DRC takes about 4.3 hours: the kit's extra decks 0 and 4 (the latch-up
+  rules) run flat on one thread each (3.9 and 4.1 hours in signoff-12,
+  3.4 and 3.8 hours in signoff-7).
 - The timing reports of `make views` read the flow's copy of the
   standard-cell Liberty, which sign-off reads too. The kit's own files are
   a later revision that adds a pin capacitance range, and with them setup
