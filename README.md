@@ -249,7 +249,7 @@ Liberty models and the build's stage records, not the chip.
 | Step | Commit | Run | Result |
 |---|---|---|---|
 | flow to the routed chip, repair, ECO, before run, hot-spot stage, seal and fill (8 threads) | 15e430d | signoff-12 | 02:47 to 04:56, 2 hours 9 minutes |
-| whole command, with the kit's extra DRC rules | 15e430d | signoff-12 | SIGNOFF PASS, 31 checks, 04:56 to 09:16 (DRC 15625 s) |
+| whole command, with the kit's extra DRC rules | 15e430d | signoff-12 | SIGNOFF PASS, 31 checks, 04:56 to 09:16 (DRC 15,625 s) |
 | project scripts beside the command | 15e430d | checks-9 | every script and failing case passes, with the figures of checks-8 |
 | IR comparison, maps and hand-off views after the command | 15e430d | views-4 | every script passes and every view is built, by 09:28 |
 | release bars, `make release` | 5decd57 | release-1 | SIGNOFF PASS, 31 checks, nothing open, in 32 minutes |
@@ -262,9 +262,8 @@ empty. What the release does not cover is listed under Open items, the
 main ones being setup at the slow corner with the kit's later
 standard-cell Liberty (-0.035 ns in run views-1, on the chip before the
 hot-spot stage, where sign-off read +0.123 ns with the flow's copy), the
-zero-delay BIST simulation of the final
-netlist, and the virus's margin of 2.0% over the workload without the
-pads.
+zero-delay BIST simulation of the final netlist, and the virus's margin
+of 2.0% over the workload without the pads.
 
 ## Open items
 
