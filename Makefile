@@ -17,7 +17,8 @@ MODES = func shift bist
 # a stage runs its own recipe (synth-stage for synth) only when the stamp
 # of its inputs differs from the one recorded in build/flow/stamps after
 # its last run. A stage kept has its results dated ahead of every source,
-# so that the flow's date rules do not run it again.
+# so that the flow's date rules do not run it again. The check exits with
+# 0 to keep the stage and 3 to run it; any other status stops make.
 STAGES = synth floorplan place cts grt route gds post-route eco ir-before hotspot
 STAGE_STAMP = python3 scripts/stage_stamp.py --build $(BUILD) --variant $(FLOW_VARIANT) --ir-before $(IR_BEFORE_RUN) \
     --makefile Makefile $(addprefix --makefile ,$(wildcard scripts/*.mk)) \
@@ -29,7 +30,8 @@ STAGE_STAMP = python3 scripts/stage_stamp.py --build $(BUILD) --variant $(FLOW_V
     stage-status stage-forget stage-stamp-cases $(STAGES) $(STAGES:%=%-stage)
 
 $(STAGES):
-	@$(STAGE_STAMP) check $@ || $(MAKE) $@-stage
+	@$(STAGE_STAMP) check $@; status=$$?; \
+	    if [ $$status = 3 ]; then $(MAKE) $@-stage; elif [ $$status != 0 ]; then exit $$status; fi
 	@$(STAGE_STAMP) record $@
 
 stage-status:
@@ -40,7 +42,8 @@ stage-forget:
 	@$(STAGE_STAMP) forget $(STAGE)
 
 # the keep or redo of every stage on a fake build tree, after a new thread
-# count, a changed file, a missing result and damaged records
+# count, a changed file, a missing result, damaged records, another flow
+# variant, a source dated in the future and settings from make
 stage-stamp-cases:
 	tests/cases/stage_stamp_cases.sh $(BUILD)/cases/stage_stamp
 

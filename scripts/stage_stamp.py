@@ -47,18 +47,25 @@ STAGES = [
          needed=FINAL),
     dict(name="eco", variant="eco", inputs=["flow/eco.tcl", "flow/route_changes.tcl", "flow/routing_layers.tcl"]
          + SEAL_AND_FILL, needed=FINAL + ["results/6_2_sealed.gds"]),
-    dict(name="ir-before", inputs=["design.json", "signoff/*.toml", "tb/*", "rtl/*", "constraints/*"],
+    dict(name="ir-before",
+         inputs=["design.json", "signoff/*.toml", "signoff/pending", "tb/*", "rtl/*", "model/*", "constraints/*"],
          needed=["ir/VDD.voltage.csv", "ir/VSS.voltage.csv"]),
     dict(name="hotspot", variant="hotspot",
          inputs=["flow/hotspot.tcl", "flow/hotspot_grid.tcl", "flow/route_changes.tcl", "flow/routing_layers.tcl"]
          + SEAL_AND_FILL, needed=FINAL + ["results/6_2_sealed.gds"]),
 ]
 NAMES = [stage["name"] for stage in STAGES]
+# stages whose folders every flow variant shares
+SHARED = [stage["name"] for stage in STAGES if "variant" in stage or stage["name"] == "ir-before"]
 STAMP = re.compile(r"[0-9a-f]{64}")
 
 TOOLS = [["{FLOW_HOME}/../tools/install/OpenROAD/bin/openroad", "-version"],
          ["{FLOW_HOME}/../tools/install/yosys/bin/yosys", "-V"],
          ["{OPENROAD}", "-version"], ["klayout", "-v"], ["signoff", "--version"]]
+
+
+class Failure(Exception):
+    pass
 
 
 def file_hash(path):
@@ -77,11 +84,16 @@ def expand(pattern, settings):
 
 # makefile text of each stage
 # a stage's rules, and every variable and rule that they name, taken as
-# the blocks of lines between blank lines that hold them, without comments
+# the blocks of lines between blank lines that hold them, without comments.
+# A variable exported reaches every command, so its blocks count for every
+# stage.
 ASSIGNMENT = re.compile(r"^(?:override\s+|export\s+)?([A-Za-z_][\w.-]*)\s*(?::=|::=|\?=|\+=|=)")
 RULE = re.compile(r"^([^\t#:=][^:=#]*?)\s*::?(?!=)(.*)$")
 REFERENCE = re.compile(r"\$[({](?:call\s+)?([A-Za-z_][\w-]*)")
+EXPORT = re.compile(r"^export\s+([^:?+=]*?)\s*(?:(?::=|::=|\?=|\+=|=).*)?$")
 SUB_MAKE = re.compile(r"\$\(MAKE\)((?:\s+[^\s;|&]+)+)")
+FLOW_CALL = re.compile(r"\$\(MAKE\)\s+-f\s+\$\(FLOW_HOME\)/Makefile\s(.*)")
+GIVEN = re.compile(r"([A-Za-z_][\w.-]*)(?::=|::=|\+=|=)")
 
 
 def makefile_blocks(paths):
@@ -117,6 +129,8 @@ def makefile_text(name, paths):
     blocks = makefile_blocks(paths)
     defines = {}
     targets = {}
+    exports = set()
+    exported = set()
     for index, block in enumerate(blocks):
         inside = False
         for line in block:
@@ -127,6 +141,10 @@ def makefile_text(name, paths):
                 defines.setdefault(line.split()[1], set()).add(index)
                 inside = True
                 continue
+            export = EXPORT.match(line)
+            if export:
+                exports.add(index)
+                exported.update(export.group(1).split())
             assignment = ASSIGNMENT.match(line)
             if assignment:
                 defines.setdefault(assignment.group(1), set()).add(index)
@@ -138,6 +156,9 @@ def makefile_text(name, paths):
 
     # stages before this one count through their stamps
     chosen = set(targets.get(name, set()) | targets.get(name + "-stage", set()))
+    chosen |= exports
+    for word in exported:
+        chosen |= defines.get(word, set())
     queue = list(chosen)
     while queue:
         found = set()
@@ -156,13 +177,52 @@ def makefile_text(name, paths):
     return "\n".join("\n".join(blocks[index]) for index in sorted(chosen))
 
 
+# the variables that the makefiles pass to the flow themselves: those that
+# they export, and those given on the command line of every call of the flow
+def makefile_settings(paths):
+    exported = set()
+    calls = []
+    for block in makefile_blocks(paths):
+        for line in block:
+            export = EXPORT.match(line)
+            if export:
+                exported.update(export.group(1).split())
+            call = FLOW_CALL.search(line)
+            if call and ASSIGNMENT.match(line):
+                calls.append({GIVEN.match(word).group(1) for word in call.group(1).split() if GIVEN.match(word)})
+    return exported, set.intersection(*calls) if calls else set()
+
+
+# the flow's own variables, which reach its scripts from the environment
+def flow_variables(settings):
+    path = os.path.join(settings.get("FLOW_HOME", ""), "scripts", "variables.yaml")
+    try:
+        with open(path) as stream:
+            return {match.group(1) for match in map(re.compile(r"([A-Za-z_]\w*):").match, stream) if match}
+    except OSError as error:
+        raise Failure("%s cannot be read (%s), so the flow's variables in the environment cannot be counted"
+                      % (path, error.strerror))
+
+
 # stamps
 # each stage's stamp covers the one before it, so a change reaches every
-# later stage
-def settings_lines(settings):
+# later stage. A variable on make's command line or in the environment
+# whose value the settings or the Makefile's calls of the flow already
+# hold is left out, as are make's own and, from the environment, those
+# that the Makefile exports, so that a stage has the same stamp from the
+# top-level make, from a sub-make and from make stage-status.
+def settings_lines(settings, makefiles):
+    exported, given = makefile_settings(makefiles)
     lines = ["%s=%s" % item for item in sorted(settings.items())]
     overrides = os.environ.get("MAKEFLAGS", "").partition(" -- ")[2]
-    lines += ["override " + word for word in sorted(re.split(r"(?<!\\) ", overrides)) if word]
+    for word in sorted(re.split(r"(?<!\\) ", overrides)):
+        name = GIVEN.match(word)
+        if word and not (name and name.group(1) in set(settings) | given):
+            lines.append("override " + word)
+    left_out = set(settings) | given | exported | {"MAKEFLAGS", "MAKELEVEL", "MFLAGS"}
+    for name in sorted(flow_variables(settings) - left_out):
+        if name in os.environ:
+            lines.append("environment %s=%s" % (name, os.environ[name]))
     for command in TOOLS:
         command = [part.format(**settings) for part in command]
         try:
@@ -178,7 +238,7 @@ def settings_lines(settings):
 def stamps(settings, makefiles):
     named = {path for stage in STAGES for path in stage["inputs"]}
     unnamed = [path for path in sorted(glob.glob("flow/*")) if os.path.isfile(path) and path not in named]
-    common = settings_lines(settings)
+    common = settings_lines(settings, makefiles)
     chain = []
     previous = ""
     for stage in STAGES:
@@ -201,8 +261,13 @@ class Build:
         self.root = arguments.build
         self.variant = arguments.variant
         self.ir_before = arguments.ir_before
-        self.records = os.path.join(self.root, "stamps", self.variant)
         self.damaged = set()
+
+    # the records of a stage whose folders every variant shares are kept in
+    # one folder for all of them, so that a run of another variant leaves
+    # them for the results that it replaced
+    def records(self, name):
+        return os.path.join(self.root, "stamps", "shared" if name in SHARED else self.variant)
 
     def folders(self, stage):
         if stage["name"] == "ir-before":
@@ -230,13 +295,15 @@ class Build:
             found.append(self.ir_before + ".log")
         return found
 
-    # an empty record or one with a line that is not a stage and a whole
-    # stamp is taken as none, so that its stage is redone and the record
-    # written again
+    # an empty record, one that is not text or one with a line that is not
+    # a stage and a whole stamp is taken as none, so that its stage is
+    # redone and the record written again
     def record(self, name):
         try:
-            with open(os.path.join(self.records, name)) as stream:
+            with open(os.path.join(self.records(name), name), encoding="ascii") as stream:
                 lines = [line.split() for line in stream if line.strip()]
+        except UnicodeDecodeError:
+            lines = []
         except OSError:
             return {}
         if not lines or not all(len(line) == 2 and line[0] in NAMES and STAMP.fullmatch(line[1]) for line in lines):
@@ -251,7 +318,7 @@ class Build:
     # before it alone, which still stand for their results
     def truncate(self, first):
         for name in NAMES[first:]:
-            pending = os.path.join(self.records, name + ".pending")
+            pending = os.path.join(self.records(name), name + ".pending")
             if os.path.exists(pending):
                 os.remove(pending)
         for name in NAMES:
@@ -259,7 +326,7 @@ class Build:
             kept = [(stage, record[stage]) for stage in NAMES[:first] if stage in record]
             if len(kept) == len(record) and name not in self.damaged:
                 continue
-            path = os.path.join(self.records, name)
+            path = os.path.join(self.records(name), name)
             if not kept:
                 os.remove(path)
                 continue
@@ -297,12 +364,17 @@ def decide(build, chain, index):
 def date_ahead(groups, inputs):
     # one new date for each stage and old date, a microsecond apart, in
     # stage order and then in the old order. Old dates alone would keep a
-    # stage dated ahead on its own in front of the stages after it.
+    # stage dated ahead on its own in front of the stages after it. A
+    # source dated up to 2 s ahead is waited for; one dated further fails,
+    # since the results could not be dated after it.
     order = sorted({(rank, os.stat(path).st_mtime_ns) for rank, group in enumerate(groups) for path in group})
     span = 1000 * len(order)
-    newest = max([os.stat(path).st_mtime_ns for path in inputs if os.path.isfile(path)] + [0])
+    newest, source = max([(os.stat(path).st_mtime_ns, path) for path in inputs if os.path.isfile(path)] + [(0, "")])
     deadline = time.time() + 2
-    while time.time_ns() - span <= newest and time.time() < deadline:
+    while time.time_ns() - span <= newest:
+        if time.time() >= deadline:
+            raise Failure("%s is dated in the future (%s), so the results kept cannot be dated ahead of it"
+                          % (source, time.strftime("%Y-%m-%d %H:%M:%S", time.localtime(newest / 1e9))))
         time.sleep(0.01)
     start = time.time_ns() - span
     new = {key: start + 1000 * position for position, key in enumerate(order)}
@@ -320,12 +392,18 @@ def all_inputs(settings):
     return paths
 
 
+# kept or not, which the Makefile takes from the exit status; any other
+# status, as from an error, stops make
+KEPT = 0
+REDO = 3
+
+
 def check(build, chain, index, settings, dry_run):
     stage = STAGES[index]
     verdict, reason = decide(build, chain, index)
     print("stage %s %s: %s" % (stage["name"], {"kept": "kept", "current": "run", "redo": "redone"}[verdict], reason))
     if dry_run:
-        return verdict == "kept"
+        return KEPT if verdict == "kept" else REDO
 
     reach = index + 1
     if verdict == "redo":
@@ -344,11 +422,11 @@ def check(build, chain, index, settings, dry_run):
                 os.remove(path)
 
     if verdict == "kept":
-        return True
-    os.makedirs(build.records, exist_ok=True)
-    with open(os.path.join(build.records, stage["name"] + ".pending"), "w") as stream:
+        return KEPT
+    os.makedirs(build.records(stage["name"]), exist_ok=True)
+    with open(os.path.join(build.records(stage["name"]), stage["name"] + ".pending"), "w") as stream:
         stream.writelines("%s %s\n" % line for line in zip(NAMES[:index + 1], chain))
-    return False
+    return REDO
 
 
 def main():
@@ -362,6 +440,8 @@ def main():
     parser.add_argument("--set", action="append", default=[])
     parser.add_argument("--dry-run", action="store_true")
     arguments = parser.parse_args()
+    if arguments.command in ("check", "record") and not arguments.stage:
+        parser.error("%s needs a stage" % arguments.command)
     build = Build(arguments)
     settings = dict(item.split("=", 1) for item in arguments.set)
 
@@ -369,16 +449,17 @@ def main():
         build.truncate(NAMES.index(arguments.stage) if arguments.stage else 0)
         return 0
 
+    records = build.records(arguments.stage) if arguments.stage else ""
     if arguments.command == "record":
-        pending = os.path.join(build.records, arguments.stage + ".pending")
+        pending = os.path.join(records, arguments.stage + ".pending")
         if not arguments.dry_run and os.path.exists(pending):
-            os.replace(pending, os.path.join(build.records, arguments.stage))
+            os.replace(pending, os.path.join(records, arguments.stage))
         return 0
 
     # a pending stamp left by a failed run is removed first, so that a check
     # that stops on an error leaves none for the record after the stage
     if arguments.command == "check" and not arguments.dry_run:
-        pending = os.path.join(build.records, arguments.stage + ".pending")
+        pending = os.path.join(records, arguments.stage + ".pending")
         if os.path.exists(pending):
             os.remove(pending)
 
@@ -388,9 +469,12 @@ def main():
             verdict, reason = decide(build, chain, index)
             print("%-10s %-7s %s" % (name, verdict, reason))
         return 0
-    index = NAMES.index(arguments.stage)
-    return 0 if check(build, chain, index, settings, arguments.dry_run) else 1
+    return check(build, chain, NAMES.index(arguments.stage), settings, arguments.dry_run)
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Failure as error:
+        print("stage_stamp: FAIL %s" % error, file=sys.stderr)
+        sys.exit(1)

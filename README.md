@@ -155,9 +155,22 @@ the stage reads, its own rules and variables in the Makefile, the
 settings that reach it and the stamp of the stage before it, so a change
 reaches every later stage. The settings are the thread count
 (`NUM_CORES`), the flow and kit paths, the flow variant, the versions of
-OpenROAD, Yosys, KLayout and the sign-off command, and every variable
-given on the make command line. A file in flow/ that no stage names
-counts for synthesis, and so for every stage.
+OpenROAD, Yosys, KLayout and the sign-off command, every other variable
+given on the make command line, and those of the flow's own variables
+(the names in its scripts/variables.yaml) that are set in the
+environment. The check fails when that file is missing. A variable that
+the Makefile itself passes to the flow (`DESIGN_CONFIG`, `WORK_HOME`),
+make's own variables and the Makefile's exports are left out, so a stage
+has the same stamp from `make signoff`, from a sub-make and from `make
+stage-status`. A file in flow/ that no stage names counts for synthesis,
+and so for every stage. The kit counts by its path only, apart from its
+seal ring and fill scripts, so a kit changed in place is not seen.
+
+Records are kept in a folder for each flow variant. The results of
+post-route, eco, ir-before and hotspot lie in folders that every variant
+shares, so their records are kept once for all variants
+(stamps/shared), and those stages run again after a run of another
+variant.
 
 | Stage | Files read beyond those of the stages before it |
 |---|---|
@@ -169,7 +182,7 @@ counts for synthesis, and so for every stage.
 | route, gds | none |
 | post-route | flow/post_route_shift.tcl, post_route.tcl, route_changes.tcl, routing_layers.tcl, delay_cell.tcl |
 | eco | flow/eco.tcl, route_changes.tcl, routing_layers.tcl, chip_fill.py, the kit's sealring.py and filler.py |
-| ir-before | design.json, signoff/*.toml, tb/, rtl/, constraints/ |
+| ir-before | design.json, signoff/*.toml, signoff/pending, tb/, rtl/, model/, constraints/ |
 | hotspot | flow/hotspot.tcl, hotspot_grid.tcl, route_changes.tcl, routing_layers.tcl, chip_fill.py, the kit's sealring.py and filler.py |
 
 Before a stage, its stamp is computed again. When it equals the record
@@ -179,18 +192,23 @@ stages before it are then dated ahead of every source, in stage order
 and in their old order within a stage, so that the flow's own date rules
 find nothing to redo when a later stage calls the flow. A build folder
 kept under a checkout laid anew, whose files all have new dates, is
-reused in this way.
+reused in this way. A source dated more than 2 s ahead of the clock
+fails the check (`stage_stamp: FAIL ... is dated in the future`), since
+the results could not be dated after it.
 
 Otherwise the stage runs its recipe as before (`make NAME-stage`), after
-the records of it and of every later stage are dropped. The stages before
-it whose results still match are dated ahead first, so a stage that
-follows a kept one runs all of its steps (a change to flow/pdn.tcl runs
-the four floorplan steps again, not the grid step alone). Within the
-stage the flow decides its steps by dates as before. Synthesis has no
-stage before it, so its old results are removed when it must run again.
-A build folder made before these records has none, and its first run
-redoes every stage. From an empty build folder the stages run the same
-commands in the same order as before.
+the records are dropped from the first stage out of date onward: this
+one, or an earlier one whose results no longer match. The check exits
+with 0 when the stage is kept and 3 when it must run. Any other status,
+as from an error in the check, stops make. The stages before it whose
+results still match are dated ahead first, so a stage that follows a
+kept one runs all of its steps (a change to flow/pdn.tcl runs the four
+floorplan steps again, not the grid step alone). Within the stage the
+flow decides its steps by dates as before. Synthesis has no stage before
+it, so its old results are removed when it must run again. A build
+folder made before these records has none, and its first run redoes
+every stage. From an empty build folder the stages run the same commands
+in the same order as before.
 
 `make signoff` reaches synthesis, floorplan and placement only through
 the flow's own rules in the clock tree stage, so on its build these
@@ -203,14 +221,16 @@ or the placement checks.
 stage after it, so that they run again, and `make stage-forget` drops
 them all, which redoes the whole flow.
 
-A record that is empty or holds a line other than a stage name and a
-whole stamp counts as none, so its stage is redone and the record is
-written again. `make stage-stamp-cases` (part of `make ci`) runs the
-stages on a fake build tree without the flow, and fails unless a
-recorded build is kept with its results dated ahead in stage order, and
-a new thread count, a changed file, a missing result or a damaged record
-redoes its stage and every later one while the stages before it are
-kept.
+A record that is empty, is not text or holds a line other than a stage
+name and a whole stamp counts as none, so its stage is redone and the
+record is written again. `make stage-stamp-cases` (part of `make ci`)
+runs the stages on a fake build tree without the flow. It fails unless a
+recorded build is kept with its results dated ahead in stage order, and a
+new thread count, a changed file, a missing result, a damaged record or a
+run of another variant redoes its stage and every later one while the
+stages before it are kept. It also fails unless a source dated in the
+future or a failing check stops the stage, and the thread count given on
+make's command line or through a sub-make leaves the stamps unchanged.
 
 ## Hand-off views
 
@@ -286,8 +306,9 @@ signoff/pending is empty.
   alone after its strap script changed, with a database equal to
   signoff-12's and a GDS that strmcmp finds equal. The first `make
   signoff` from an empty build with the records has not run. Settings
-  that reach the flow from the environment, other than those named in
-  Kept stages, are not seen. `make size-report` still calls the flow's
+  that reach the flow from the environment under names that its
+  variables.yaml does not list, and a kit changed in place, are not
+  seen. `make size-report` still calls the flow's
   synthesis by dates, outside the stages, so in a checkout laid anew it
   synthesizes again under the records.
 - DRC takes about 4.3 hours: the kit's extra decks 0 and 4 (the latch-up
