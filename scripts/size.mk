@@ -14,7 +14,7 @@ SIZE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config
     SYNTH_CANONICALIZE_TCL=$(CURDIR)/scripts/unit_size.tcl
 
 size-report:
-	$(ORFS) $(RESULTS)/1_2_yosys.v
+	$(MAKE) synth
 	$(SIZE_ORFS) clean_synth
 	$(SIZE_ORFS) $(SIZE_UNITS)/1_2_yosys.v
 	python3 scripts/unit_size.py units --hier $(SIZE_UNITS_REPORTS)/synth_stat.txt \

@@ -308,9 +308,7 @@ signoff/pending is empty.
   signoff` from an empty build with the records has not run. Settings
   that reach the flow from the environment under names that its
   variables.yaml does not list, and a kit changed in place, are not
-  seen. `make size-report` still calls the flow's
-  synthesis by dates, outside the stages, so in a checkout laid anew it
-  synthesizes again under the records.
+  seen.
 - DRC takes about 4.3 hours: the kit's extra decks 0 and 4 (the latch-up
   rules) run flat on one thread each (3.9 and 4.1 hours in signoff-12,
   3.4 and 3.8 hours in signoff-7).
