@@ -67,6 +67,10 @@ checks-9    15e430d   project scripts     \-         \-         \-      \-      
 views-4     15e430d   IR, maps, views     +0.070     0          0.115   \-        \-     \-               signoff.rst
 release-1   5decd57   release bars        +0.070     0          0.115   \-        0      34.3% util.      signoff.rst
 stamps-1    3b2c309   kept stages         \-         \-         \-      \-        \-     \-               signoff.rst
+signoff-13  7a8f9d5   clean make signoff  +0.070     0          0.115   \-        \-     34.3% util.      signoff.rst
+checks-10   7a8f9d5   project scripts     \-         \-         \-      \-        \-     \-               signoff.rst
+views-5     7a8f9d5   kit's Liberty (c)   -0.089     -1.188     0.080   \-        \-     \-               signoff.rst
+density-3   7a8f9d5   density windows     \-         \-         \-      \-        \-     \-               signoff.rst
 ==========  ========  ==================  =========  =========  ======  ========  =====  ===============  =====================
 
 (a) A trial global route of the place-1 netlist, not of place-2.
@@ -75,6 +79,10 @@ stamps-1    3b2c309   kept stages         \-         \-         \-      \-      
 Liberty, a later revision than the flow's copy that the flow and sign-off
 read. With the flow's copy the same reports equal sign-off's to the
 picosecond. Hold is the fast corner's.
+
+(c) Sign-off's timing sessions on the chip of signoff-13 with the kit's
+own standard-cell Liberty, and sign-off's parasitics. Hold is the fast
+corner's.
 
 Hold in the cts-1 row is the fast corner's before its own repair session;
 clock_tree.rst gives each session. The scan shift, four-state reset and

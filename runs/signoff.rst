@@ -701,3 +701,141 @@ reports equal sign-off's: setup +0.070 ns (func and bist, slow corner),
 capacitance limits as in views-3.
 
 The make target ended with exit code 0 at 09:28.
+
+signoff-13 (make signoff from an empty build at 7a8f9d5, with the stage records)
+---------------------------------------------------------------------------------
+
+`make signoff NUM_CORES=8` ran in the checkout of 7a8f9d5 with an empty
+build folder, on a machine new to this build, from 10:58. It is the first
+`make signoff` from an empty build with the stage records. Every stage
+printed `redone: no record`, and each wrote its record when it ended::
+
+  stage cts redone: no record
+  stage grt redone: no record
+  stage route redone: no record
+  stage gds redone: no record
+  stage post-route redone: no record
+  stage eco redone: no record
+  stage ir-before redone: no record
+  stage hotspot redone: no record
+
+The records were written for cts, grt, route, gds, post-route, eco,
+ir-before and hotspot. Synthesis, floorplan and placement ran inside the
+clock tree stage, as Kept stages describes, and `make stage-status
+NUM_CORES=8` then shows them as current and cts and grt as kept. The flow
+took 4 hours 15 minutes to the sealed and filled chip (15:13), against
+2 hours 9 minutes in signoff-12 on the machine before. The hot-spot
+stage's chip fill alone, a KLayout step on one thread, ran 51 minutes.
+
+The hot-spot stage found the 77 VDD and 56 VSS hot tiles of signoff-12
+and added the same 100 straps (14 cut back, none left out), 6,795 via
+stacks and 610 TopVia1 arrays, and moved the same 49 clock buffers.
+runs/layout.png drawn again from this build's sealed GDS is byte for byte
+the picture committed from hotspot-2. The project's clock tree check
+reads 2.802 ns of insertion and 0.371 ns of skew, as in checks-9, and
+sign-off's timing sessions on the command's own parasitics (run views-5,
+with the flow's Liberty) read setup +0.070 ns (func and bist, slow
+corner), +2.823 ns (shift), and hold +0.115 ns (func and bist, fast
+corner), +0.118 ns (shift), as signoff-12.
+
+The whole command started at 15:13, beside the project's scripts. These
+checks had ended when this record was written::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 15 s
+  PASS  structure    6 of 6 items passed, 64 s
+  PASS  bench        16 of 16 items passed, 160 s
+  PASS  placement    3 of 3 items passed, 178 s
+  PASS  crossings    11 of 11 items passed, 179 s
+  PASS  equiv        6 of 6 items passed, 215 s
+  PASS  antenna      1 of 1 items passed, 239 s
+  PASS  coverage     3 of 3 items passed, 248 s
+  PASS  parasitics   3 of 3 items passed, 321 s
+  PASS  grid         11 of 11 items passed, 321 s
+  PASS  electrical   28 of 28 items passed, 323 s
+  PASS  slack        63 of 63 items passed, 354 s
+  PASS  corners      15 of 15 items passed, 376 s
+  PASS  clocks       33 of 33 items passed, 506 s
+  PASS  constrained  26 of 26 items passed, 507 s
+  PASS  exceptions   3 of 3 items passed, 508 s
+  PASS  sdc          35 of 35 items passed, 510 s
+  PASS  macros       11 of 11 items passed, 593 s
+  PASS  frozen       4 of 4 items passed, 633 s
+  PASS  gatesim      20 of 20 items passed, 642 s
+  PASS  power        6 of 6 items passed, 740 s
+  PASS  mutants      2 of 2 items passed, 838 s
+  PASS  rtl          6 of 6 items passed, 848 s
+  PASS  routing      5 of 5 items passed, 939 s
+  PASS  ir           2 of 2 items passed, 1188 s
+  PASS  lvs          20 of 20 items passed, 2574 s
+
+The command's DRC, which took 4.3 hours in signoff-12, and the goals and
+record checks after it had not ended, so this run has no verdict here,
+and the scripts that follow the command (the drop limit, the hot-spot
+comparison, the maps and the views) did not run. The static drop in the
+command's ir folder is 6.51 mV (0.54%) on VDD and 4.95 mV on VSS, as in
+signoff-12.
+
+checks-10, the scripts beside the command, ended by 15:55 with the
+figures of checks-9: the four-state reset check and its failing copy,
+the clock tree check and its failing limit, scan shift through all 16
+chains (the broken copy failing on chains 3, 5 and 12 alone), the virus
+at 118.85 mW against the workload's 110.89 mW (92.69 against 90.89 mW
+without the pads) with the swapped runs failing, and the failing cases
+of the hot-spot comparison and of the BIST simulation. The make target
+was then stopped, so that it would not start the scripts after the
+command on a checkout that had moved on, and the command went on alone.
+
+After this run the stamps changed (see Kept stages): the records of the
+stages whose folders every variant shares moved to stamps/shared, the
+ir-before stage reads model/ and signoff/pending as well, and the stage
+rule's text changed, so every stamp differs and a build made before that
+commit redoes every stage once.
+
+views-5 (the kit's standard-cell Liberty on the final chip)
+------------------------------------------------------------
+
+The timing script of the views ran on the database of signoff-13 after
+the hot-spot stage, with the command's own parasitics of each corner
+(build/signoff/parasitics), once with the flow's copy of the
+standard-cell Liberty and once with the kit's own, one mode and corner
+per session.
+
+=====  ======  ====================  ===============  =============
+Mode   Corner  Figure                Flow's Liberty   Kit's Liberty
+=====  ======  ====================  ===============  =============
+func   slow    setup (ns)            +0.070           -0.089
+func   slow    setup TNS (ns)        0                -1.188
+func   slow    endpoints failing     0                31
+func   fast    hold (ns)             +0.115           +0.080
+shift  slow    setup (ns)            +2.823           +2.809
+shift  fast    hold (ns)             +0.118           +0.099
+=====  ======  ====================  ===============  =============
+
+bist reads as func in every figure. With the flow's copy the figures are
+sign-off's. With the kit's copy the worst paths start at the
+configuration's data-path reset register (u_core.u_cfg.dp_reset) and end
+at the row candidate counters (u_core.u_cand_row.count_q[99] to [101]),
+a high-fanout net on which the upper end of the kit's pin capacitance
+ranges counts most. On the chip after the ECO stage, with the views' own
+extraction, the kit's file had read -0.035 ns (views-1). The hot-spot
+stage costs about 0.05 ns of setup with either file. Hold is met with
+either.
+
+density-3 (density windows of the final chip)
+----------------------------------------------
+
+scripts/density_margins.py ran on the density GDS that signoff-13's
+command wrote (build/signoff/drc/density.gds) with two threads. Every
+one of the 29 rules is met, and the figures equal density-2's on
+hotspot-1 where both were read::
+
+  Activ        2883883.29   39.79%      28.76%  1600,  400      51.35%  1200, 1200
+  Metal2       3252622.88   44.88%      26.16%   800,  800      53.23%   800, 1892
+  Metal3       3354840.01   46.29%      26.10%   400,  800      54.99%  1892,    0
+  density_margins: PASS 29 rules met
+
+The least margin of a windowed rule is on Metal3 (M3Fil.h, 1.10 points
+in the window at 400, 800) and Metal2 (M2Fil.h, 1.16 points at 800, 800).

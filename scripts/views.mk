@@ -20,7 +20,7 @@ VIEW_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # the standard cells' Liberty is the flow's copy, which the flow and
 # sign-off read. The kit's own files are a later revision that adds a pin
 # capacitance range, and with them setup at the slow corner reads
-# -0.035 ns in func and bist (run views-1, see the README).
+# -0.089 ns in func and bist on the final chip (run views-5, see the README).
 STDCELL_LIB_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 VIEW_SRAMS = RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 LIBS_slow_1p08V_125C = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \

@@ -11,7 +11,7 @@ The chip is one flat level, `roc_chip` (pad ring and core), in IHP SG13G2:
 a core clock of 133.33 MHz, twelve 256x16 candidate SRAMs, two 256x32 FIFO
 SRAMs and 100 pads on a die of 2692 um square.
 
-![routed chip after the hot-spot stage, RTL of afde3e9, stage of eb04933, run hotspot-2](runs/layout.png)
+![routed chip after the hot-spot stage, RTL of afde3e9, stage of eb04933, run hotspot-2, drawn again unchanged from the build of signoff-13](runs/layout.png)
 
 The documents are in doc/: the specification (`doc/spec.rst`), the
 interface (`doc/interface.rst`), the integration notes
@@ -280,10 +280,17 @@ kit's extra DRC rules at this size, and the whole command runs them.
 Every check of the command passes on the release, and signoff/pending is
 empty. What the release does not cover is listed under Open items, the
 main ones being setup at the slow corner with the kit's later
-standard-cell Liberty (-0.035 ns in run views-1, on the chip before the
-hot-spot stage, where sign-off read +0.123 ns with the flow's copy), the
-zero-delay BIST simulation of the final netlist, and the virus's margin
-of 2.0% over the workload without the pads.
+standard-cell Liberty (-0.089 ns in run views-5, on the final chip, where
+sign-off reads +0.070 ns with the flow's copy), the zero-delay BIST
+simulation of the final netlist, and the virus's margin of 2.0% over the
+workload without the pads.
+
+A clean `make signoff` of 7a8f9d5 (run signoff-13), the first from an
+empty build with the stage records, rebuilt the same chip on another
+machine: every stage ran and was recorded, the hot-spot stage made the
+same straps and moves, and the layout picture drawn from its GDS is the
+same file. Its whole command had passed every check that had ended when
+it was recorded, and its DRC had not ended.
 
 ## Open items
 
@@ -305,7 +312,10 @@ signoff/pending is empty.
   hotspot after every file was touched, and redid the hot-spot stage
   alone after its strap script changed, with a database equal to
   signoff-12's and a GDS that strmcmp finds equal. The first `make
-  signoff` from an empty build with the records has not run. Settings
+  signoff` from an empty build with the records (signoff-13, at 7a8f9d5)
+  ran every stage and recorded it, but its whole command had not ended
+  when it was recorded. The stamps changed after it, so a build made
+  before that change redoes every stage once. Settings
   that reach the flow from the environment under names that its
   variables.yaml does not list, and a kit changed in place, are not
   seen.
@@ -315,9 +325,12 @@ signoff/pending is empty.
 - The timing reports of `make views` read the flow's copy of the
   standard-cell Liberty, which sign-off reads too. The kit's own files are
   a later revision that adds a pin capacitance range, and with them setup
-  at the slow corner reads -0.035 ns in func and bist (9 endpoints, TNS
-  -0.160 ns) on the chip after the ECO stage, where sign-off reads
-  +0.123 ns (run views-1). Hold is met with either.
+  at the slow corner reads -0.089 ns in func and bist (31 endpoints, TNS
+  -1.188 ns) on the final chip, where sign-off reads +0.070 ns (run
+  views-5, with sign-off's parasitics). The failing paths run from the
+  data-path reset register to the row candidate counters. Hold is met
+  with either (+0.080 ns with the kit's files at the fast corner). On the
+  chip after the ECO stage the kit's files had read -0.035 ns (views-1).
 - The memory BIST simulation of the final netlist is zero-delay, with the
   kit's behavioural SRAM models. The timing of the BIST paths rests on
   sign-off's static timing in mode bist.
@@ -325,7 +338,9 @@ signoff/pending is empty.
   (25.45% against 25% at x 1,600, y 400 in signoff-7, runs/density.rst).
   With the fill of 3be9a1d the chip after the stage reads 39.79% overall
   (signoff-11) and 28.76% in its least dense window (density-2, on the
-  GDS of hotspot-1 with the same fill; not measured again on hotspot-2).
+  GDS of hotspot-1 with the same fill). The final chip of signoff-13 reads
+  the same (density-3). The thinnest window margins are now on Metal2 and
+  Metal3 (26.16% and 26.10% against 25%).
 - The virus draws more than the workload without the pads by 2.0% only.
   The power tool weighs the SRAMs' conditional clock energy by independent
   pin probabilities, so accesses spread over twelve candidate SRAMs count
