@@ -789,7 +789,7 @@ was then stopped, so that it would not start the scripts after the
 command on a checkout that had moved on, and the command went on alone.
 
 After this run the stamps changed (see Kept stages): the records of the
-stages whose folders every variant shares moved to stamps/shared, the
+stages whose folders every variant shares moved to stamps/common, the
 ir-before stage reads model/ and signoff/pending as well, and the stage
 rule's text changed, so every stamp differs and a build made before that
 commit redoes every stage once.

@@ -267,7 +267,7 @@ class Build:
     # one folder for all of them, so that a run of another variant leaves
     # them for the results that it replaced
     def records(self, name):
-        return os.path.join(self.root, "stamps", "shared" if name in SHARED else self.variant)
+        return os.path.join(self.root, "stamps", "common" if name in SHARED else self.variant)
 
     def folders(self, stage):
         if stage["name"] == "ir-before":

@@ -195,7 +195,7 @@ expect_line "$root/missing" "cts redone: missing results/4_cts.odb"
 
 # an empty record
 cp -a "$root/build" "$root/empty"
-: > "$root/empty/stamps/shared/eco"
+: > "$root/empty/stamps/common/eco"
 make_all "$root/empty"
 expect "$root/empty" eco
 expect_line "$root/empty" "eco redone: record damaged"
