@@ -169,7 +169,7 @@ seal ring and fill scripts, so a kit changed in place is not seen.
 Records are kept in a folder for each flow variant. The results of
 post-route, eco, ir-before and hotspot lie in folders that every variant
 shares, so their records are kept once for all variants
-(stamps/shared), and those stages run again after a run of another
+(stamps/common), and those stages run again after a run of another
 variant.
 
 | Stage | Files read beyond those of the stages before it |
@@ -277,8 +277,8 @@ Liberty models and the build's stage records, not the chip.
 Every figure that the command records on the clean build equals that of
 hotspot-2, on which signoff-11 had passed. The release bars leave out the
 kit's extra DRC rules at this size, and the whole command runs them.
-Every check of the command passes on the release, and signoff/pending is
-empty. What the release does not cover is listed under Open items, the
+Every check of the command passes on the release, and signoff/pending was
+empty at 5decd57. What the release does not cover is listed under Open items, the
 main ones being setup at the slow corner with the kit's later
 standard-cell Liberty (-0.089 ns in run views-5, on the final chip, where
 sign-off reads +0.070 ns with the flow's copy), the zero-delay BIST
@@ -294,8 +294,11 @@ it was recorded, and its DRC had not ended.
 
 ## Open items
 
-The sign-off command fails no item on the chip of release 1.0, and
-signoff/pending is empty.
+The sign-off command fails no item on the chip of release 1.0. Since
+release 1.0, signoff/pending lists the open items below as the project's
+own rows, each with its figure and cause. No row names a check of the
+command, so the command's verdict is unchanged. The release bars of
+5decd57 ran with the file empty.
 
 - The hot-spot stage cuts back 14 TopMetal2 straps at the pads' feeds
   into the ring, so that they no longer reach the ring. The worst drops
