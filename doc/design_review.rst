@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part
 in it and were given only the requirements and the plan. Each worked
 concrete cases through it step by step, recomputed its budgets and reported
 only the faults that a failing case could show. The plan was then fixed. A
-later review of the revised plan added DR-10 to DR-14. Each row gives the
+later review of the revised plan added DR-10 to DR-14. DR-15 comes from
+the timing of the released chip after RTL freeze. Each row gives the
 outcome in the design as it now stands.
 
 .. list-table::
@@ -164,6 +165,18 @@ outcome in the design as it now stands.
        holds fewer than 256 words and no loss word was written in the last
        2,048 words.
      - overflow run
+   * - DR-15
+     - The datapath reset and the store clear of every unit came each from
+       one register in the middle of the core. Timed with the kit's current
+       standard-cell Liberty, the released chip misses setup by 0.089 ns
+       from the reset register to the row candidate store's count array
+       (run views-5).
+     - serious
+     - Each unit takes its own copy of both registers, with the same
+       input, so that every copy changes at the same edge. See the
+       specification's changes after RTL freeze.
+     - bench, coverage and mutants (bench-2); timing with both Liberty
+       revisions on the final chip (views-6)
 
 The reviewers recomputed these budgets and found them sound: 72 signal pads
 and 25 pads per side, a die of about 2,640 um, a core utilization of about

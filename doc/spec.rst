@@ -805,3 +805,34 @@ clock tree, routing and sign-off called for (the cleared-hit counter of
 the candidate stores, which sign-off found 0.35 ns short). From then on
 an RTL change must cite a sign-off or flow report, a review finding or a
 failing test. The bench, coverage and mutants run in CI on every change.
+
+Changes after RTL freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Change
+     - Reason
+     - Cause and fix
+   * - Copies of the datapath reset and the store clear (release 1.1)
+     - Run views-5: the chip of release 1.0, timed with the kit's current
+       standard-cell Liberty (revision 0.1.4), misses setup at the slow
+       corner by 0.089 ns in func and bist (31 endpoints, TNS -1.188 ns),
+       every path from u_cfg's datapath reset register to the row
+       candidate store's count array.
+     - One register drove the datapath reset of every unit, and the store
+       clear came from a second register beside it, both placed near the
+       middle of the core (1,318 um, 979 um), 600 to 1,240 um from the
+       centroids of their units' registers. In each candidate store the
+       two meet in the clear of the count array and its lookup groups
+       (about 950 registers), so the reset's level crossed the core into
+       a NOR gate and then a chain of ten placement buffers, nine of them
+       the 1x size, about 5 ns of the 7.5 ns period (run
+       kit-liberty-1). The kit's Liberty made that path 0.16 ns slower.
+       cfg_regs now holds one copy of each register for every unit that
+       takes it (six of the reset, five of the store clear). All copies
+       of a register share its input, so they change at the same edge and
+       the function is unchanged.
+       Synthesis keeps them apart, and each is placed by its own loads.

@@ -20,6 +20,17 @@ export ADDITIONAL_SLOW_LIBS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(
 export ADDITIONAL_FAST_LIBS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 
+# standard-cell liberty
+# every stage of the flow, and every project script that reads the flow's
+# liberty, reads the kit's current standard-cell Liberty (revision 0.1.4).
+# Its pin capacitance ranges are wider than those of the flow's own copy
+# (revision 0.1.3), which sign-off reads, so that repair sizes for the
+# larger loads; the pads' Liberty is the platform's, added to each list.
+STDCELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+
 # timing corners
 # the flow's own stages repair the slow corner alone, because with both
 # corners in one session the generated and forwarded clocks take latency

@@ -1,12 +1,5 @@
-foreach lib $::env(SLOW_LIB_FILES) {
-    read_liberty $lib
-}
-read_db $::env(ROC_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(ROC_FLOW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(ROC_SPEF)
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] routed_session.tcl]
+set block [roc_open_routed $::env(ROC_ODB) $::env(ROC_SPEF)]
 
 # slow sram inputs
 # the post-route repair left long nets into sram pins over the macros'

@@ -1,12 +1,5 @@
-foreach lib $::env(SLOW_LIB_FILES) {
-    read_liberty $lib
-}
-read_db $::env(ROC_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(ROC_FLOW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(ROC_SPEF)
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] routed_session.tcl]
+set block [roc_open_routed $::env(ROC_ODB) $::env(ROC_SPEF)]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] hotspot_grid.tcl]
@@ -28,9 +21,9 @@ if {[llength $hot] == 0} {
 }
 set columns [lsort -integer -unique [lmap spot $hot {lindex $spot 0}]]
 set rows [lsort -integer -unique [lmap spot $hot {lindex $spot 1}]]
-set x_span [list [expr {[lindex $columns 0] * $tile}] [expr {([lindex $columns end] + 1) * $tile}]]
-set y_span [list [expr {[lindex $rows 0] * $tile}] [expr {([lindex $rows end] + 1) * $tile}]]
-utl::info FLW 92 "straps over x [lmap v $x_span {expr {$v / $dbu}}] um, y [lmap v $y_span {expr {$v / $dbu}}] um"
+set vertical_span [list [expr {[lindex $columns 0] * $tile}] [expr {([lindex $columns end] + 1) * $tile}]]
+set horizontal_span [list [expr {[lindex $rows 0] * $tile}] [expr {([lindex $rows end] + 1) * $tile}]]
+utl::info FLW 92 "straps over x [lmap v $vertical_span {expr {$v / $dbu}}] um, y [lmap v $horizontal_span {expr {$v / $dbu}}] um"
 
 # signal wires and the other net's supply shapes, which a via stack must clear
 utl::info FLW 106 "[roc_obstacles $block] bins of 20 um hold the shapes that a via stack must clear"
@@ -66,38 +59,28 @@ foreach layer {TopMetal1 TopMetal2} {
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set wire [lindex [$net getSWires] 0]
-    set vertical [roc_stripes $net TopMetal1 vertical]
-    set horizontal [roc_stripes $net TopMetal2 horizontal]
+    # the net's stripes and ring sides on both layers, from before its straps
+    set stripes [dict create \
+        vertical [roc_stripes $net TopMetal1 vertical] vertical_ring [roc_stripes $net TopMetal1 ring] \
+        horizontal [roc_stripes $net TopMetal2 horizontal] horizontal_ring [roc_stripes $net TopMetal2 ring]]
     set offset [expr {round(12.6 * $dbu)}]
-
-    lassign [roc_add_straps $wire TopMetal1 $vertical y $x_span $offset $shapes(TopMetal1) $clearance(TopMetal1) \
-        [concat $horizontal [roc_stripes $net TopMetal2 ring]]] new_vertical cut dropped
-    incr straps_cut $cut
-    incr straps_dropped $dropped
-    lassign [roc_add_straps $wire TopMetal2 $horizontal x $y_span $offset $shapes(TopMetal2) $clearance(TopMetal2) \
-        [concat $vertical [roc_stripes $net TopMetal1 ring]]] new_horizontal cut dropped
-    incr straps_cut $cut
-    incr straps_dropped $dropped
+    foreach axis {vertical horizontal} layer {TopMetal1 TopMetal2} {
+        lassign [roc_axis_straps $wire $axis $stripes [set ${axis}_span] $offset $shapes($layer) $clearance($layer)] \
+            new_$axis cut dropped
+        incr straps_cut $cut
+        incr straps_dropped $dropped
+    }
     incr strap_count [expr {[llength $new_vertical] + [llength $new_horizontal]}]
     utl::info FLW 93 "$net_name: [llength $new_vertical] TopMetal1 and [llength $new_horizontal] TopMetal2 straps"
 
-    # topmetal1 to topmetal2 wherever a new strap crosses its net
-    set ring_vertical [roc_stripes $net TopMetal1 ring]
-    set ring_horizontal [roc_stripes $net TopMetal2 ring]
-    set crossings 0
-    foreach pair [list \
-            [list $new_vertical [concat $horizontal $ring_horizontal $new_horizontal]] \
-            [list [concat $vertical $ring_vertical] $new_horizontal]] {
-        foreach upright [lindex $pair 0] {
-            foreach across [lindex $pair 1] {
-                set overlap [roc_overlap $upright $across]
-                if {$overlap ne ""} {
-                    roc_via $block $wire via6_7 $overlap
-                    incr crossings
-                }
-            }
-        }
-    }
+    # topmetal1 to topmetal2 wherever a new strap crosses its net: each
+    # new upright strap with every horizontal stripe, ring side and new
+    # strap, and each new horizontal strap with the old upright stripes and
+    # ring sides
+    set crossings [roc_cross_vias $block $wire $new_vertical \
+        [concat [dict get $stripes horizontal] [dict get $stripes horizontal_ring] $new_horizontal]]
+    incr crossings [roc_cross_vias $block $wire \
+        [concat [dict get $stripes vertical] [dict get $stripes vertical_ring]] $new_horizontal]
     utl::info FLW 94 "$net_name: $crossings TopVia2 arrays"
 
     # stacks down to the metal1 rails, where no signal wire or via is in the way

@@ -200,6 +200,35 @@ proc ::roc_add_straps {wire layer stripes along span offset shapes clearance cro
     return [list $made $cut $dropped]
 }
 
+# new straps of a net along one axis: upright on TopMetal1 (vertical) or
+# horizontal on TopMetal2, within the span of hot tiles on the other axis.
+# stripes holds the net's stripes and ring sides on both layers from
+# before the stage; a strap that is cut back ends on those of the other
+# layer. Returns what roc_add_straps returns.
+proc ::roc_axis_straps {wire axis stripes span offset shapes clearance} {
+    set layer [dict get {vertical TopMetal1 horizontal TopMetal2} $axis]
+    set along [dict get {vertical y horizontal x} $axis]
+    set other [dict get {vertical horizontal horizontal vertical} $axis]
+    return [roc_add_straps $wire $layer [dict get $stripes $axis] $along $span $offset $shapes $clearance \
+        [concat [dict get $stripes $other] [dict get $stripes ${other}_ring]]]
+}
+
+# a TopVia2 array wherever an upright TopMetal1 shape crosses a horizontal
+# TopMetal2 shape of the wire's net. Returns the count.
+proc ::roc_cross_vias {block wire uprights acrosses} {
+    set count 0
+    foreach upright $uprights {
+        foreach across $acrosses {
+            set overlap [roc_overlap $upright $across]
+            if {$overlap ne ""} {
+                roc_via $block $wire via6_7 $overlap
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
 # one of the grid's own via arrays, found by its level and footprint
 proc ::roc_find_via {block level dx dy} {
     foreach via [$block getVias] {

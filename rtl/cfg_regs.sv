@@ -13,7 +13,7 @@ module cfg_regs
     output logic                phase,
     output logic [7:0]          bin_now,
     output logic [7:0]          read_bin,
-    output logic                store_clear,
+    output logic [STORE_CLEAR_COPIES-1:0] store_clear,
 
     output logic [6:0]          latency,
     output logic [3:0]          row_offset,
@@ -28,7 +28,7 @@ module cfg_regs
     output logic                row_parity_invert,
     output logic                col_parity_invert,
 
-    output logic                dp_reset,
+    output logic [DP_RESET_COPIES-1:0] dp_reset,
     output logic                row_port_enable,
     output logic                col_port_enable,
     output logic                link_reset,
@@ -186,14 +186,29 @@ module cfg_regs
     assign reset_next = write && command_addr == ADDR_RESET ? command_data[3:0] : reset_q;
     assign config_next = write && command_addr == ADDR_CONFIG ? command_data[1:0] : config_q[1:0];
 
+    // datapath reset
+    // each unit takes its own copy of the datapath reset and of the store
+    // clear. A single register for the whole core spent most of the period
+    // reaching the count arrays of the candidate stores (run views-5). The
+    // copies of one register share its input, so all of them change at the
+    // same edge; keep stops synthesis from merging them again.
+    for (genvar c = 0; c < DP_RESET_COPIES; c++) begin : g_dp_reset
+        (* keep *)
+        always_ff @(posedge core_clk or negedge core_rst_n) begin
+            if (!core_rst_n) begin
+                dp_reset[c] <= 1'b0;
+            end else begin
+                dp_reset[c] <= reset_next[0] || bist_running;
+            end
+        end
+    end
+
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            dp_reset <= 1'b0;
             row_port_enable <= 1'b0;
             col_port_enable <= 1'b0;
             link_reset <= 1'b0;
         end else begin
-            dp_reset <= reset_next[0] || bist_running;
             row_port_enable <= config_next[0] && !reset_next[1] && !reset_next[0] && !bist_running;
             col_port_enable <= config_next[1] && !reset_next[2] && !reset_next[0] && !bist_running;
             link_reset <= reset_next[3];
@@ -214,17 +229,28 @@ module cfg_regs
             phase <= 1'b0;
             bin_now <= 8'd0;
             read_bin <= 8'd0 - 8'(LATENCY_RESET);
-            store_clear <= 1'b0;
             apply_pending_q <= 1'b0;
             sync_pending_q <= 1'b0;
         end else begin
             phase <= !phase;
             apply_pending_q <= (apply_pending_q || apply_request) && !apply_now;
             sync_pending_q <= (sync_pending_q || sync_request) && !sync_now;
-            store_clear <= apply_now;
             if (frame_start) begin
                 bin_now <= bin_next;
                 read_bin <= bin_next - {1'b0, latency_next};
+            end
+        end
+    end
+
+    // store clear, one copy for each unit that takes it, as the datapath
+    // reset above
+    for (genvar c = 0; c < STORE_CLEAR_COPIES; c++) begin : g_store_clear
+        (* keep *)
+        always_ff @(posedge core_clk or negedge core_rst_n) begin
+            if (!core_rst_n) begin
+                store_clear[c] <= 1'b0;
+            end else begin
+                store_clear[c] <= apply_now;
             end
         end
     end

@@ -40,7 +40,7 @@ module roc_core
     logic                         phase;
     logic [7:0]                   bin_now;
     logic [7:0]                   read_bin;
-    logic                         store_clear;
+    logic [STORE_CLEAR_COPIES-1:0] store_clear;
     logic [6:0]                   latency;
     logic [3:0]                   row_offset;
     logic [3:0]                   col_offset;
@@ -54,7 +54,7 @@ module roc_core
     logic                         col_parity_invert;
 
     // soft resets
-    logic                         dp_reset;
+    logic [DP_RESET_COPIES-1:0]   dp_reset;
     logic                         row_port_enable;
     logic                         col_port_enable;
     logic                         link_reset;
@@ -264,7 +264,7 @@ module roc_core
         .offset        (row_offset),
         .mask_en       (row_mask_en),
         .mask_addr     (row_mask_addr),
-        .store_clear   (store_clear),
+        .store_clear   (store_clear[STORE_CLEAR_HIT_ROW]),
         .store_valid   (row_store_valid),
         .next_store_bin (row_next_store_bin),
         .store_bin     (row_store_bin),
@@ -291,7 +291,7 @@ module roc_core
         .offset        (col_offset),
         .mask_en       (col_mask_en),
         .mask_addr     (col_mask_addr),
-        .store_clear   (store_clear),
+        .store_clear   (store_clear[STORE_CLEAR_HIT_COL]),
         .store_valid   (col_store_valid),
         .next_store_bin (col_next_store_bin),
         .store_bin     (col_store_bin),
@@ -310,8 +310,8 @@ module roc_core
         .core_rst_n    (core_rst_n),
         .phase         (phase),
         .read_bin      (read_bin),
-        .store_clear   (store_clear),
-        .dp_reset      (dp_reset),
+        .store_clear   (store_clear[STORE_CLEAR_CAND_ROW]),
+        .dp_reset      (dp_reset[DP_RESET_CAND_ROW]),
         .parity_invert (row_parity_invert),
         .store_valid   (row_store_valid),
         .next_store_bin (row_next_store_bin),
@@ -339,8 +339,8 @@ module roc_core
         .core_rst_n    (core_rst_n),
         .phase         (phase),
         .read_bin      (read_bin),
-        .store_clear   (store_clear),
-        .dp_reset      (dp_reset),
+        .store_clear   (store_clear[STORE_CLEAR_CAND_COL]),
+        .dp_reset      (dp_reset[DP_RESET_CAND_COL]),
         .parity_invert (col_parity_invert),
         .store_valid   (col_store_valid),
         .next_store_bin (col_next_store_bin),
@@ -367,9 +367,9 @@ module roc_core
         .core_clk      (core_clk),
         .core_rst_n    (core_rst_n),
         .phase         (phase),
-        .dp_reset      (dp_reset),
+        .dp_reset      (dp_reset[DP_RESET_COINC]),
         .read_bin      (read_bin),
-        .store_clear   (store_clear),
+        .store_clear   (store_clear[STORE_CLEAR_COINC]),
         .window_lo     (window_lo),
         .window_hi     (window_hi),
         .row_valid     (row_cand_valid),
@@ -391,7 +391,7 @@ module roc_core
         .core_clk            (core_clk),
         .core_rst_n          (core_rst_n),
         .phase               (phase),
-        .dp_reset            (dp_reset),
+        .dp_reset            (dp_reset[DP_RESET_GHOST]),
         .pair_live           (pair_live),
         .pair_hit            (pair_hit),
         .pair_row_hits       (pair_row_hits),
@@ -416,7 +416,7 @@ module roc_core
     packer u_packer (
         .core_clk            (core_clk),
         .core_rst_n          (core_rst_n),
-        .dp_reset            (dp_reset),
+        .dp_reset            (dp_reset[DP_RESET_PACKER]),
         .resolved_valid      (resolved_valid),
         .resolved_has_points (resolved_has_points),
         .resolved_one_point  (resolved_one_point),
@@ -438,7 +438,7 @@ module roc_core
     out_fifo u_out_fifo (
         .core_clk            (core_clk),
         .core_rst_n          (core_rst_n),
-        .dp_reset            (dp_reset),
+        .dp_reset            (dp_reset[DP_RESET_OUT_FIFO]),
         .link_reset          (link_reset),
         .fifo_write          (fifo_write),
         .fifo_wdata          (fifo_wdata),

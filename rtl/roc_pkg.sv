@@ -23,4 +23,21 @@ package roc_pkg;
     localparam int FIFO_LOSS_LIMIT = 256;
     localparam int LOSS_WORD_SPACING = 2048;
 
+    // copies of the datapath reset and of the store clear, one for each
+    // unit that takes them (see cfg_regs)
+    localparam int DP_RESET_CAND_ROW = 0;
+    localparam int DP_RESET_CAND_COL = 1;
+    localparam int DP_RESET_COINC = 2;
+    localparam int DP_RESET_GHOST = 3;
+    localparam int DP_RESET_PACKER = 4;
+    localparam int DP_RESET_OUT_FIFO = 5;
+    localparam int DP_RESET_COPIES = 6;
+
+    localparam int STORE_CLEAR_HIT_ROW = 0;
+    localparam int STORE_CLEAR_HIT_COL = 1;
+    localparam int STORE_CLEAR_CAND_ROW = 2;
+    localparam int STORE_CLEAR_CAND_COL = 3;
+    localparam int STORE_CLEAR_COINC = 4;
+    localparam int STORE_CLEAR_COPIES = 5;
+
 endpackage

@@ -45,13 +45,15 @@ STAGES = [
          inputs=["flow/post_route_shift.tcl", "flow/post_route.tcl", "flow/route_changes.tcl",
                  "flow/routing_layers.tcl", "flow/delay_cell.tcl"],
          needed=FINAL),
-    dict(name="eco", variant="eco", inputs=["flow/eco.tcl", "flow/route_changes.tcl", "flow/routing_layers.tcl"]
+    dict(name="eco", variant="eco",
+         inputs=["flow/eco.tcl", "flow/routed_session.tcl", "flow/route_changes.tcl", "flow/routing_layers.tcl"]
          + SEAL_AND_FILL, needed=FINAL + ["results/6_2_sealed.gds"]),
     dict(name="ir-before",
          inputs=["design.json", "signoff/*.toml", "signoff/pending", "tb/*", "rtl/*", "model/*", "constraints/*"],
          needed=["ir/VDD.voltage.csv", "ir/VSS.voltage.csv"]),
     dict(name="hotspot", variant="hotspot",
-         inputs=["flow/hotspot.tcl", "flow/hotspot_grid.tcl", "flow/route_changes.tcl", "flow/routing_layers.tcl"]
+         inputs=["flow/hotspot.tcl", "flow/hotspot_grid.tcl", "flow/routed_session.tcl", "flow/route_changes.tcl",
+                 "flow/routing_layers.tcl"]
          + SEAL_AND_FILL, needed=FINAL + ["results/6_2_sealed.gds"]),
 ]
 NAMES = [stage["name"] for stage in STAGES]

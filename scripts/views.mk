@@ -14,24 +14,26 @@ VIEW_SDC = func shift bist functional board
 VIEW_RAILS = VDD VSS
 
 # liberty of each corner
-# the kit's fast sram view is characterized at -55 C, the nearest to the
-# -40 C of the cells and pads
+# the standard cells are timed with two revisions of their Liberty: the
+# flow's copy (flow), which sign-off reads, and the kit's current files
+# (kit), which the flow's repair reads and an integrator's tools will.
+# The kit's fast sram view is characterized at -55 C, the nearest to the
+# -40 C of the cells and pads.
 VIEW_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-# the standard cells' Liberty is the flow's copy, which the flow and
-# sign-off read. The kit's own files are a later revision that adds a pin
-# capacitance range, and with them setup at the slow corner reads
-# -0.089 ns in func and bist on the final chip (run views-5, see the README).
-STDCELL_LIB_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+VIEW_STDCELL = flow kit
+STDCELL_LIB_DIR_flow = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+STDCELL_LIB_DIR_kit = $(VIEW_KIT)/sg13g2_stdcell/lib
 VIEW_SRAMS = RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
-LIBS_slow_1p08V_125C = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $(VIEW_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-    $(VIEW_SRAMS:%=$(VIEW_KIT)/sg13g2_sram/lib/%_slow_1p08V_125C.lib)
-LIBS_typ_1p20V_25C = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
-    $(VIEW_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-    $(VIEW_SRAMS:%=$(VIEW_KIT)/sg13g2_sram/lib/%_typ_1p20V_25C.lib)
-LIBS_fast_1p32V_m40C = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $(VIEW_KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-    $(VIEW_SRAMS:%=$(VIEW_KIT)/sg13g2_sram/lib/%_fast_1p32V_m55C.lib)
+VIEW_IO_slow_1p08V_125C = sg13g2_io_slow_1p08V_3p0V_125C
+VIEW_IO_typ_1p20V_25C = sg13g2_io_typ_1p2V_3p3V_25C
+VIEW_IO_fast_1p32V_m40C = sg13g2_io_fast_1p32V_3p6V_m40C
+VIEW_SRAM_CORNER_slow_1p08V_125C = slow_1p08V_125C
+VIEW_SRAM_CORNER_typ_1p20V_25C = typ_1p20V_25C
+VIEW_SRAM_CORNER_fast_1p32V_m40C = fast_1p32V_m55C
+
+# arguments: the standard-cell revision (flow or kit), the corner
+view_libs = $(STDCELL_LIB_DIR_$(1))/sg13g2_stdcell_$(2).lib $(VIEW_KIT)/sg13g2_io/lib/$(VIEW_IO_$(2)).lib \
+    $(VIEW_SRAMS:%=$(VIEW_KIT)/sg13g2_sram/lib/%_$(VIEW_SRAM_CORNER_$(2)).lib)
 
 # extraction
 # the flow's final report stage extracts with these rules, which hold a
@@ -42,7 +44,8 @@ VIEW_CAP_SCALE = slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88
 view_spef = $(VIEWS)/spef/roc_chip_$(1)_openrcx.spef
 
 # every file that must be there and not empty, beside the ir maps
-VIEW_REPORTS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),timing/$(mode)/$(corner)))
+VIEW_REPORTS = $(foreach stdcell,$(VIEW_STDCELL),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+    timing/$(stdcell)/$(mode)/$(corner))))
 VIEW_FILES = INDEX.txt gds/roc_chip.gds netlist/roc_chip.v netlist/roc_chip_pg.v lef/roc_chip.lef \
     $(VIEW_CORNERS:%=spef/roc_chip_%_openrcx.spef) $(VIEW_CORNERS:%=lib/roc_chip_%.lib) \
     $(VIEW_SDC:%=sdc/constraints/%.sdc) \
@@ -69,11 +72,11 @@ define check_views
 	  exit $$missing )
 endef
 
-# arguments: the mode, the corner, the folder of its reports
+# arguments: the standard-cell revision, the mode, the corner, the folder of its reports
 define timing_session
-	mkdir -p $(3)
-	$(call view_session,scripts/views_timing.tcl,$(3)/sta.log,ROC_LIBS="$(LIBS_$(2))" ROC_ODB=$(FINAL_ODB) \
-	    ROC_SDC=constraints/$(1).sdc ROC_SPEF=$(call view_spef,$(2)) ROC_MODE=$(1) ROC_CORNER=$(2) ROC_REPORTS=$(3))
+	mkdir -p $(4)
+	$(call view_session,scripts/views_timing.tcl,$(4)/sta.log,ROC_LIBS="$(call view_libs,$(1),$(3))" ROC_ODB=$(FINAL_ODB) \
+	    ROC_SDC=constraints/$(2).sdc ROC_SPEF=$(call view_spef,$(3)) ROC_MODE=$(2) ROC_CORNER=$(3) ROC_REPORTS=$(4))
 endef
 
 # a summary holds every figure with a number, and each path report at
@@ -97,15 +100,15 @@ endef
 
 views: views-build
 	$(file >$(VIEWS)/INDEX.txt,$(VIEW_INDEX))
-	$(foreach corner,$(VIEW_CORNERS),printf '\n%s\n' '$(corner)' >> $(VIEWS)/INDEX.txt; \
-	    printf '    %s\n' $(LIBS_$(corner)) >> $(VIEWS)/INDEX.txt;)
+	$(foreach stdcell,$(VIEW_STDCELL),$(foreach corner,$(VIEW_CORNERS),printf '\n%s\n' '$(stdcell) $(corner)' >> $(VIEWS)/INDEX.txt; \
+	    printf '    %s\n' $(call view_libs,$(stdcell),$(corner)) >> $(VIEWS)/INDEX.txt;))
 	printf '\n%s\n\n' 'Timing summary (ns, and counts of violating endpoints and pins)' >> $(VIEWS)/INDEX.txt
-	printf '%-6s %-16s %8s %8s %5s %8s %8s %5s %5s %5s %5s\n' \
-	    mode corner setup TNS viol. hold TNS viol. slew cap fan. >> $(VIEWS)/INDEX.txt
+	printf '%-8s %-6s %-16s %8s %8s %5s %8s %8s %5s %5s %5s %5s\n' \
+	    liberty mode corner setup TNS viol. hold TNS viol. slew cap fan. >> $(VIEWS)/INDEX.txt
 	for reports in $(VIEW_REPORTS); do \
 	    awk -v reports=$$reports '{ value[$$1 " " $$2] = $$3 } \
 	        END { split(reports, part, "/"); \
-	            printf "%-6s %-16s %8s %8s %5s %8s %8s %5s %5s %5s %5s\n", part[2], part[3], \
+	            printf "%-8s %-6s %-16s %8s %8s %5s %8s %8s %5s %5s %5s %5s\n", part[2], part[3], part[4], \
 	                value["setup worst_slack_ns"], value["setup tns_ns"], value["setup violations"], \
 	                value["hold worst_slack_ns"], value["hold tns_ns"], value["hold violations"], \
 	                value["max_slew violations"], value["max_capacitance violations"], value["max_fanout violations"] }' \
@@ -144,10 +147,11 @@ views-build: bist-final
 	$(call view_session,scripts/views_lef.tcl,$(VIEWS)/logs/lef.log,ROC_ODB=$(FINAL_ODB) ROC_LEF=$(VIEWS)/lef/roc_chip.lef)
 
 	$(foreach corner,$(VIEW_CORNERS),$(call view_session,scripts/views_model.tcl,$(VIEWS)/logs/model_$(corner).log, \
-	    ROC_LIBS="$(LIBS_$(corner))" ROC_ODB=$(FINAL_ODB) ROC_SDC=constraints/func.sdc \
+	    ROC_LIBS="$(call view_libs,flow,$(corner))" ROC_ODB=$(FINAL_ODB) ROC_SDC=constraints/func.sdc \
 	    ROC_SPEF=$(call view_spef,$(corner)) ROC_CORNER=$(corner) ROC_MODEL=$(VIEWS)/lib/roc_chip_$(corner).lib))
 
-	$(foreach reports,$(VIEW_REPORTS),$(call timing_session,$(word 2,$(subst /, ,$(reports))),$(word 3,$(subst /, ,$(reports))),$(VIEWS)/$(reports)))
+	$(foreach reports,$(VIEW_REPORTS),$(call timing_session,$(word 2,$(subst /, ,$(reports))),$(word 3,$(subst /, ,$(reports))),\
+	    $(word 4,$(subst /, ,$(reports))),$(VIEWS)/$(reports)))
 	$(call check_timing,$(VIEW_REPORTS:%=$(VIEWS)/%))
 
 
@@ -170,7 +174,7 @@ views-cases:
 	grep -q '^views: spef/roc_chip_typ_1p20V_25C_openrcx.spef is missing or empty' $(VIEW_CASES)/check_views.log
 
 	echo 'set_load 5.0 [all_outputs]' > $(VIEW_CASES)/no_clocks.sdc
-	$(call view_session,scripts/views_timing.tcl,$(VIEW_CASES)/timing/sta.log,ROC_LIBS="$(LIBS_typ_1p20V_25C)" \
+	$(call view_session,scripts/views_timing.tcl,$(VIEW_CASES)/timing/sta.log,ROC_LIBS="$(call view_libs,flow,typ_1p20V_25C)" \
 	    ROC_ODB=$(FINAL_ODB) ROC_SDC=$(VIEW_CASES)/no_clocks.sdc ROC_SPEF=$(dir $(FINAL_ODB))6_final.spef \
 	    ROC_MODE=none ROC_CORNER=typ_1p20V_25C ROC_REPORTS=$(VIEW_CASES)/timing)
 	! $(call check_timing,$(VIEW_CASES)/timing) > $(VIEW_CASES)/check_timing.log
@@ -231,11 +235,11 @@ lib/roc_chip_CORNER.lib
     scripts/views_model.tcl, from the corner's Liberty below, $(FINAL_ODB),
     the corner's SPEF and constraints/func.sdc without the board's driving cell
 
-timing/MODE/CORNER/summary.rpt, setup.rpt, hold.rpt, electrical.rpt
+timing/LIBERTY/MODE/CORNER/summary.rpt, setup.rpt, hold.rpt, electrical.rpt (LIBERTY: $(VIEW_STDCELL))
     worst slack, TNS and violating endpoints of setup and hold, report_checks -path_delay max and min
     (three paths of each path group), report_check_types -max_slew -max_capacitance -max_fanout -violators
-    scripts/views_timing.tcl, one session per mode and corner, from the corner's Liberty below,
-    $(FINAL_ODB), the corner's SPEF and constraints/MODE.sdc
+    scripts/views_timing.tcl, one session per standard-cell revision, mode and corner, from the
+    corner's Liberty below, $(FINAL_ODB), the corner's SPEF and constraints/MODE.sdc
 
 ir/ir_hotspots.rst, ir/ir_hotspots_table.rst, ir/ir_map_*.png
     the hot-spot record (a copy of runs/ir_hotspots.rst), and this build's
@@ -256,15 +260,16 @@ propagated. The analysis is on-chip variation with 5% derates, early and
 late, on cells and nets, and recovery, removal and clock gating checks
 are on. The parasitics are sign-off's extraction and scaling.
 
-The standard-cell Liberty here is read from
-$(STDCELL_LIB_DIR) (revision $(call view_revision,$(STDCELL_LIB_DIR))).
-The flow and sign-off read the flow's copy in
-$(FLOW_HOME)/platforms/ihp-sg13g2/lib (revision $(call view_revision,$(FLOW_HOME)/platforms/ihp-sg13g2/lib)).
-The kit's own revision $(call view_revision,$(VIEW_KIT)/sg13g2_stdcell/lib) gives every pin a capacitance range,
-whose upper end the timer takes on late paths and whose lower end it
-takes on early ones, and its delay tables differ in the last digits, so
-reports made with it (STDCELL_LIB_DIR=$(VIEW_KIT)/sg13g2_stdcell/lib)
-differ from sign-off's. The electrical counts are the timer's own, so the output pads' pins on the
+Each timing report is written twice, once with each revision of the
+standard-cell Liberty. flow is the flow platform's copy in
+$(STDCELL_LIB_DIR_flow) (revision $(call view_revision,$(STDCELL_LIB_DIR_flow))),
+which sign-off reads, and the Liberty models above are written from it.
+kit is the kit's current library in
+$(STDCELL_LIB_DIR_kit) (revision $(call view_revision,$(STDCELL_LIB_DIR_kit))),
+which the flow's repair reads. The kit's revision gives every pin a
+capacitance range, whose upper end the timer takes on late paths and
+whose lower end it takes on early ones, and its delay tables differ in the
+last digits. The electrical counts are the timer's own, so the output pads' pins on the
 board's 5 pF count as slew and capacitance violations, which sign-off
 holds to the pads' table range instead, and fanout counts the antenna
 diodes, which sign-off leaves out. Sign-off also judges pulse width,

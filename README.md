@@ -232,6 +232,29 @@ stages before it are kept. It also fails unless a source dated in the
 future or a failing check stops the stage, and the thread count given on
 make's command line or through a sub-make leaves the stamps unchanged.
 
+### Standard-cell Liberty
+
+Two revisions of the kit's standard-cell Liberty are on the machine: the
+flow platform's copy (revision 0.1.3) and the kit's current library in
+`$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib` (revision 0.1.4), whose
+pin capacitance ranges are wider. An integrator times the chip with the
+kit's current files, so every repair in the flow reads them, and the
+sign-off command goes on reading the flow's copy.
+
+| Step or script | Standard-cell Liberty |
+|---|---|
+| synthesis, floorplan, placement and its repair | kit's current, slow corner |
+| clock tree, its setup repair and the hold repair at each corner (flow/cts.tcl, flow/hold.tcl) | kit's current, slow and fast |
+| global and detailed routing, post-route repair (flow/post_route.tcl, flow/post_route_shift.tcl) | kit's current, slow and fast |
+| ECO and hot-spot stages (flow/eco.tcl, flow/hotspot.tcl) | kit's current, slow |
+| placement checks (`make check-place`), clock tree check (`make check-clock-tree`) | kit's current, slow |
+| virus power and BIST power (`make check-power`, `make bist-power`) | kit's current, typical |
+| netlist simulations (scan shift, power activity, BIST on the final netlist) | cell models written from the kit's current typical Liberty |
+| four-state reset check | the kit's Verilog cell models, with its current typical Liberty |
+| hand-off views, timing reports | both, one set each (timing/flow and timing/kit) |
+| hand-off views, Liberty models of the chip | flow platform's copy |
+| sign-off command | flow platform's copy |
+
 ## Hand-off views
 
 `make views` writes the hand-off views of the chip into build/views
@@ -250,12 +273,14 @@ made it. None of the views is committed.
 | SDC per mode, with the files they source | sdc/constraints/func.sdc, shift.sdc, bist.sdc |
 | LEF abstract, bond pads as pins | lef/roc_chip.lef |
 | Liberty timing model per corner, func mode, without the board's driving cell | lib/roc_chip_CORNER.lib |
-| timing reports per mode and corner, 5% OCV | timing/MODE/CORNER/summary.rpt, setup.rpt, hold.rpt, electrical.rpt |
+| timing reports per standard-cell Liberty (flow, kit), mode and corner, 5% OCV | timing/LIBERTY/MODE/CORNER/summary.rpt, setup.rpt, hold.rpt, electrical.rpt |
 | IR maps, hot-spot record and sign-off's rail voltages | ir/ir_map_*.png (this build's, from `make ir-maps`), ir/ir_hotspots.rst, ir/ir_hotspots_table.rst (this build's, from `make check-hotspots`), ir/VDD.voltage.csv, ir/VSS.voltage.csv |
 | memory BIST on the final netlist | bist/bist_final.log |
 
-The timing reports read the flow's copy of the standard-cell Liberty, as
-the flow and sign-off do (see Open items for the kit's later revision).
+The timing reports are written once with the flow platform's copy of the
+standard-cell Liberty, which sign-off reads, and once with the kit's
+current library, which the flow's repair reads. INDEX.txt tabulates both.
+The Liberty models of the chip are written from the flow's copy.
 
 ## Release 1.0
 
