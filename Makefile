@@ -313,6 +313,7 @@ release:
 include scripts/checks.mk
 include scripts/hotspots.mk
 include scripts/bist.mk
+include scripts/bist_power.mk
 include scripts/views.mk
 include scripts/size.mk
 include scripts/proof.mk

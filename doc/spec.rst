@@ -629,6 +629,13 @@ the cluster, where all twelve SRAMs are read in the same cycle, and at the
 clock root. They are cleared with added straps and vias and by spreading
 clock buffers, and each spot's drop is recorded before and after.
 
+The IR sign-off stands on the functional power virus. The memory BIST
+accesses all 14 SRAMs on every cycle and draws about a fifth more core
+power than the virus, while the virus draws more with the pads (run
+bist-power-1). The drop at the BIST load is taken from the virus's by the
+ratio of core powers, which assumes the same spread of current over the
+core.
+
 IR hot spots
 ^^^^^^^^^^^^
 

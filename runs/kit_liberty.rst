@@ -95,21 +95,54 @@ from +0.350 ns to +1.074 ns. The buffer chains of the placement repair
 remain, but each copy now drives only its own unit's loads from next to
 them.
 
+kit-liberty-2 (the chip of flow-kit-1)
+--------------------------------------
+
+flow-kit-1 built the chip of this design by `make hotspot` from an empty
+build folder on 8 threads (see the README). Sign-off's slack check on the
+chip after the hot-spot stage gave setup +0.29875 ns and hold +0.11467 ns.
+scripts/start_paths.tcl timed it with sign-off's parasitics of each
+corner, every mode, with each Liberty.
+
+=====  ======  ==================  ==================
+Mode   Corner  Flow's Liberty      Kit's Liberty
+=====  ======  ==================  ==================
+func   slow    setup +0.299        setup +0.146
+bist   slow    setup +0.299        setup +0.146
+shift  slow    setup +2.245        setup +2.229
+func   fast    hold +0.115         hold +0.094
+bist   fast    hold +0.115         hold +0.094
+shift  fast    hold +0.115         hold +0.094
+=====  ======  ==================  ==================
+
+Hold at the slow corner is +0.324 ns (func and bist) and +0.170 ns
+(shift) with the flow's Liberty, +0.293 and +0.140 ns with the kit's. No
+endpoint fails in any session. The worst setup paths with the kit's
+Liberty no longer start at a reset::
+
+  u_core.u_cfg.status_word[1]$_DFFE_PN0P_/D                 9.520  9.373  0.146 (MET)
+  u_core.u_cand_col.next_read_group_q[23]$_DFFE_PN0N_/D     9.470  9.301  0.168 (MET)
+  u_core.u_cand_col.next_read_group_q[25]$_DFFE_PN0N_/D     9.511  9.325  0.186 (MET)
+  u_core.u_packer.pick_column_q[3]$_DFFE_PN0P_/D            9.515  9.252  0.263 (MET)
+
+The copies of the reset, at the slow corner with the kit's Liberty:
+
 =========================  ==============  ===========  ==================
 Copy                       Place (um)      Endpoints    Worst slack (ns)
 =========================  ==============  ===========  ==================
-dp_reset[0], u_cand_row    1,096, 1,205    949          +1.074
-dp_reset[1], u_cand_col    1,137, 971      950          +0.920
-dp_reset[2], u_coinc       1,174, 1,198    232          +1.512
-dp_reset[3], u_ghost       1,345, 1,145    237          +3.244
-dp_reset[4], u_packer      1,982, 1,285    190          +1.914
-dp_reset[5], u_out_fifo    1,679, 948      112          +2.242
+dp_reset[0], u_cand_row    1,097, 1,206    949          +0.777
+dp_reset[1], u_cand_col    1,137, 971      950          +0.560
+dp_reset[2], u_coinc       1,174, 1,198    232          +1.104
+dp_reset[3], u_ghost       1,346, 1,145    237          +2.914
+dp_reset[4], u_packer      1,983, 1,285    190          +1.712
+dp_reset[5], u_out_fifo    1,680, 949      112          +2.267
 =========================  ==============  ===========  ==================
 
-These are from the routed chip of run flow-kit-1 before its ECO stage,
-with the flow's own extraction and the kit's Liberty; the final figures
-with sign-off's parasitics are in the README.
+The row candidate store's reset paths went from -0.089 ns on the
+released chip to +0.777 ns. The chip's worst setup path with the flow's
+Liberty went from +0.070 ns to +0.299 ns.
 
-Not checked here: hold paths from the reset register (sign-off's hold
-with either Liberty is in views-5 and views-6), and the shift mode, whose
-setup slack is above 2.8 ns with either Liberty.
+Not checked here: the views' own timing reports of the chip of
+flow-kit-1 (run views-6), which read the views' OpenRCX extraction rather
+than sign-off's, and the kit's typical corner, which sign-off does not
+time.

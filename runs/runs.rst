@@ -6,72 +6,79 @@ slow corner in mode func, with 5% OCV derates and 250 ps setup uncertainty,
 unless the record says otherwise. Placement figures use estimated
 parasitics. A dash means the stage did not produce the figure.
 
-==========  ========  ==================  =========  =========  ======  ========  =====  ===============  =====================
-Run         Commit    Stage reached       WNS (ns)   TNS (ns)   Hold    Overflow  DRC    Area             Record
-==========  ========  ==================  =========  =========  ======  ========  =====  ===============  =====================
-synth-1     0356824   synthesis           \-         \-         \-      \-        \-     34,086 cells     synthesis.rst
-synth-s5    0356824   synthesis, SLOTS 5  \-         \-         \-      \-        \-     30,267 cells     synthesis.rst
-synth-2     cafa3f3   synthesis           \-         \-         \-      \-        \-     40,693 cells     synthesis.rst
-synth-2d    cafa3f3   synth, default ABC  \-         \-         \-      \-        \-     31,933 cells     synthesis.rst
-place-1     0356824   global placement    -1.793     -749.2     \-      \-        \-     \-               placement.rst
-place-2     2fb704e   placement repair    -0.168     -0.2       \-      0 (a)     \-     30.2% util.      placement.rst
-place-3     a840041   global placement    -2.320     -8.4       \-      \-        \-     30.1% util.      placement.rst
-synth-3     f2229f5   synthesis           \-         \-         \-      \-        \-     41,917 cells     synthesis.rst
-place-4     f2229f5   global placement    -0.729     -3.1       \-      \-        \-     \-               placement.rst
-place-5     f2229f5   placement repair    -0.59      -3.07      -0.29   \-        \-     \-               placement.rst
-ci-2        1038fe8   global placement    -0.653     -1.0       \-      \-        \-     30.7% util.      placement.rst
-cts-1       2fb704e   clock tree          -0.220     \-         -0.15   \-        \-     \-               clock_tree.rst
-grt-1       2fb704e   global route        \-         \-         \-      520       \-     \-               global_route.rst
-grt-2       2fb704e   global route        -1.94      \-         \-      0         \-     \-               global_route.rst
-place-6     afde3e9   global placement    -0.621     -12.5      \-      \-        \-     \-               runs.rst
-grt-4       afde3e9   global route        \-         \-         0.08    0         \-     \-               runs.rst
-drt-3       afde3e9   detailed route      \-         \-         \-      \-        0      \-               detailed_route.rst
-signoff-1   f2229f5   whole sign-off      -1.588     \-         -0.127  \-        \-     \-               signoff.rst
-signoff-2   933df07   sign-off, partial   -0.346     -2.99      0.008   \-        \-     \-               signoff.rst
-signoff-3   afde3e9   whole sign-off      -0.004     -0.004     0.116   \-        fail   34.3% util.      signoff.rst
-signoff-e   afde3e9   partial, after ECO  -0.007     -0.007     \-      \-        \-     \-               signoff.rst
-signoff-4   afde3e9   whole, after ECO    -0.007     -0.007     0.117   \-        \-     34.3% util.      signoff.rst
-eco-2       7804ba1   ECO stage, sizing   \-         \-         \-      \-        0      19 cells         signoff.rst
-signoff-5   7804ba1   whole, after eco-2  +0.123     0          0.117   \-        fail   34.3% util.      signoff.rst
-checks-6    d92fea7   project's scripts   \-         \-         \-      \-        \-     \-               README.md
-signoff-6   37e3616   whole, Metal2 fill  +0.123     0          0.117   \-        \-     34.3% util.      signoff.rst
-clean-1     5a5452e   flow, clean clone   \-         \-         \-      \-        \-     \-               signoff.rst
-signoff-7   18fea22   whole, clean build  +0.123     0          0.117   \-        0      34.3% util.      signoff.rst
-record-1    18fea22   record, 10 checks   +0.123     0          0.117   \-        \-     34.3% util.      signoff.rst
-record-2    18fea22   record compared     +0.123     0          0.117   \-        \-     34.3% util.      signoff.rst
-signoff-8   2a47d8c   whole, ECO build    +0.123     0          0.117   \-        0      34.3% util.      signoff.rst
-size-1      2a47d8c   synthesis by unit   \-         \-         \-      \-        \-     43,477 cells     synthesis.rst
-bist-1      18fea22   BIST, netlist sim   \-         \-         \-      \-        \-     \-               bist.rst
-density-1   18fea22   density windows     \-         \-         \-      \-        \-     \-               density.rst
-views-1     18fea22   hand-off views (b)  -0.035     -0.160     0.097   \-        \-     \-               README.md
-hotspot-1   8e1f107   hot-spot stage      \-         \-         \-      \-        0      100 straps       ir_hotspots.rst
-layout-1    8e1f107   layout group        \-         \-         \-      \-        \-     \-               ir_hotspots.rst
-timing-1    8e1f107   timing group        +0.070     0          0.115   \-        \-     \-               ir_hotspots.rst
-record-3    8e1f107   record, 10 checks   +0.070     0          0.115   \-        \-     34.3% util.      signoff.rst
-signoff-9   8e1f107   whole, stopped      +0.070     0          0.115   \-        fail   34.3% util.      signoff.rst
-density-2   3be9a1d   density, refill     \-         \-         \-      \-        \-     \-               signoff.rst
-signoff-10  3be9a1d   whole, stopped      +0.070     0          0.115   \-        fail   34.3% util.      signoff.rst
-proof-1     b62ec43   BIST mutant proof   \-         \-         \-      \-        \-     \-               README.md
-checks-7    b62ec43   virus power check   \-         \-         \-      \-        \-     \-               README.md
-bist-2      b62ec43   BIST, netlist sim   \-         \-         \-      \-        \-     \-               bist.rst
-views-2     b62ec43   hand-off views      +0.070     0          0.115   \-        \-     \-               README.md
-hotspot-2   eb04933   hot-spot stage      \-         \-         \-      \-        0      100 straps       ir_hotspots.rst
-signoff-11  eb04933   whole, stage build  +0.070     0          0.115   \-        0      34.3% util.      signoff.rst
-release-t1  eb04933   release bars        +0.070     0          0.115   \-        0      34.3% util.      signoff.rst
-mutants-1   cdca1c2   mutants check       \-         \-         \-      \-        \-     \-               signoff.rst
-bench-1     cdca1c2   bench, coverage     \-         \-         \-      \-        \-     \-               signoff.rst
-checks-8    eb04933   project scripts     \-         \-         \-      \-        \-     \-               README.md
-views-3     eb04933   IR, maps, views     +0.070     0          0.115   \-        \-     \-               README.md
-signoff-12  15e430d   whole, clean build  +0.070     0          0.115   \-        0      34.3% util.      signoff.rst
-checks-9    15e430d   project scripts     \-         \-         \-      \-        \-     \-               signoff.rst
-views-4     15e430d   IR, maps, views     +0.070     0          0.115   \-        \-     \-               signoff.rst
-release-1   5decd57   release bars        +0.070     0          0.115   \-        0      34.3% util.      signoff.rst
-stamps-1    3b2c309   kept stages         \-         \-         \-      \-        \-     \-               signoff.rst
-signoff-13  7a8f9d5   clean make signoff  +0.070     0          0.115   \-        \-     34.3% util.      signoff.rst
-checks-10   7a8f9d5   project scripts     \-         \-         \-      \-        \-     \-               signoff.rst
-views-5     7a8f9d5   kit's Liberty (c)   -0.089     -1.188     0.080   \-        \-     \-               signoff.rst
-density-3   7a8f9d5   density windows     \-         \-         \-      \-        \-     \-               signoff.rst
-==========  ========  ==================  =========  =========  ======  ========  =====  ===============  =====================
+=============  ========  ==================  =========  =========  ======  ========  =====  ===============  =====================
+Run            Commit    Stage reached       WNS (ns)   TNS (ns)   Hold    Overflow  DRC    Area             Record
+=============  ========  ==================  =========  =========  ======  ========  =====  ===============  =====================
+synth-1        0356824   synthesis           \-         \-         \-      \-        \-     34,086 cells     synthesis.rst
+synth-s5       0356824   synthesis, SLOTS 5  \-         \-         \-      \-        \-     30,267 cells     synthesis.rst
+synth-2        cafa3f3   synthesis           \-         \-         \-      \-        \-     40,693 cells     synthesis.rst
+synth-2d       cafa3f3   synth, default ABC  \-         \-         \-      \-        \-     31,933 cells     synthesis.rst
+place-1        0356824   global placement    -1.793     -749.2     \-      \-        \-     \-               placement.rst
+place-2        2fb704e   placement repair    -0.168     -0.2       \-      0 (a)     \-     30.2% util.      placement.rst
+place-3        a840041   global placement    -2.320     -8.4       \-      \-        \-     30.1% util.      placement.rst
+synth-3        f2229f5   synthesis           \-         \-         \-      \-        \-     41,917 cells     synthesis.rst
+place-4        f2229f5   global placement    -0.729     -3.1       \-      \-        \-     \-               placement.rst
+place-5        f2229f5   placement repair    -0.59      -3.07      -0.29   \-        \-     \-               placement.rst
+ci-2           1038fe8   global placement    -0.653     -1.0       \-      \-        \-     30.7% util.      placement.rst
+cts-1          2fb704e   clock tree          -0.220     \-         -0.15   \-        \-     \-               clock_tree.rst
+grt-1          2fb704e   global route        \-         \-         \-      520       \-     \-               global_route.rst
+grt-2          2fb704e   global route        -1.94      \-         \-      0         \-     \-               global_route.rst
+place-6        afde3e9   global placement    -0.621     -12.5      \-      \-        \-     \-               runs.rst
+grt-4          afde3e9   global route        \-         \-         0.08    0         \-     \-               runs.rst
+drt-3          afde3e9   detailed route      \-         \-         \-      \-        0      \-               detailed_route.rst
+signoff-1      f2229f5   whole sign-off      -1.588     \-         -0.127  \-        \-     \-               signoff.rst
+signoff-2      933df07   sign-off, partial   -0.346     -2.99      0.008   \-        \-     \-               signoff.rst
+signoff-3      afde3e9   whole sign-off      -0.004     -0.004     0.116   \-        fail   34.3% util.      signoff.rst
+signoff-e      afde3e9   partial, after ECO  -0.007     -0.007     \-      \-        \-     \-               signoff.rst
+signoff-4      afde3e9   whole, after ECO    -0.007     -0.007     0.117   \-        \-     34.3% util.      signoff.rst
+eco-2          7804ba1   ECO stage, sizing   \-         \-         \-      \-        0      19 cells         signoff.rst
+signoff-5      7804ba1   whole, after eco-2  +0.123     0          0.117   \-        fail   34.3% util.      signoff.rst
+checks-6       d92fea7   project's scripts   \-         \-         \-      \-        \-     \-               README.md
+signoff-6      37e3616   whole, Metal2 fill  +0.123     0          0.117   \-        \-     34.3% util.      signoff.rst
+clean-1        5a5452e   flow, clean clone   \-         \-         \-      \-        \-     \-               signoff.rst
+signoff-7      18fea22   whole, clean build  +0.123     0          0.117   \-        0      34.3% util.      signoff.rst
+record-1       18fea22   record, 10 checks   +0.123     0          0.117   \-        \-     34.3% util.      signoff.rst
+record-2       18fea22   record compared     +0.123     0          0.117   \-        \-     34.3% util.      signoff.rst
+signoff-8      2a47d8c   whole, ECO build    +0.123     0          0.117   \-        0      34.3% util.      signoff.rst
+size-1         2a47d8c   synthesis by unit   \-         \-         \-      \-        \-     43,477 cells     synthesis.rst
+bist-1         18fea22   BIST, netlist sim   \-         \-         \-      \-        \-     \-               bist.rst
+density-1      18fea22   density windows     \-         \-         \-      \-        \-     \-               density.rst
+views-1        18fea22   hand-off views (b)  -0.035     -0.160     0.097   \-        \-     \-               README.md
+hotspot-1      8e1f107   hot-spot stage      \-         \-         \-      \-        0      100 straps       ir_hotspots.rst
+layout-1       8e1f107   layout group        \-         \-         \-      \-        \-     \-               ir_hotspots.rst
+timing-1       8e1f107   timing group        +0.070     0          0.115   \-        \-     \-               ir_hotspots.rst
+record-3       8e1f107   record, 10 checks   +0.070     0          0.115   \-        \-     34.3% util.      signoff.rst
+signoff-9      8e1f107   whole, stopped      +0.070     0          0.115   \-        fail   34.3% util.      signoff.rst
+density-2      3be9a1d   density, refill     \-         \-         \-      \-        \-     \-               signoff.rst
+signoff-10     3be9a1d   whole, stopped      +0.070     0          0.115   \-        fail   34.3% util.      signoff.rst
+proof-1        b62ec43   BIST mutant proof   \-         \-         \-      \-        \-     \-               README.md
+checks-7       b62ec43   virus power check   \-         \-         \-      \-        \-     \-               README.md
+bist-2         b62ec43   BIST, netlist sim   \-         \-         \-      \-        \-     \-               bist.rst
+views-2        b62ec43   hand-off views      +0.070     0          0.115   \-        \-     \-               README.md
+hotspot-2      eb04933   hot-spot stage      \-         \-         \-      \-        0      100 straps       ir_hotspots.rst
+signoff-11     eb04933   whole, stage build  +0.070     0          0.115   \-        0      34.3% util.      signoff.rst
+release-t1     eb04933   release bars        +0.070     0          0.115   \-        0      34.3% util.      signoff.rst
+mutants-1      cdca1c2   mutants check       \-         \-         \-      \-        \-     \-               signoff.rst
+bench-1        cdca1c2   bench, coverage     \-         \-         \-      \-        \-     \-               signoff.rst
+checks-8       eb04933   project scripts     \-         \-         \-      \-        \-     \-               README.md
+views-3        eb04933   IR, maps, views     +0.070     0          0.115   \-        \-     \-               README.md
+signoff-12     15e430d   whole, clean build  +0.070     0          0.115   \-        0      34.3% util.      signoff.rst
+checks-9       15e430d   project scripts     \-         \-         \-      \-        \-     \-               signoff.rst
+views-4        15e430d   IR, maps, views     +0.070     0          0.115   \-        \-     \-               signoff.rst
+release-1      5decd57   release bars        +0.070     0          0.115   \-        0      34.3% util.      signoff.rst
+stamps-1       3b2c309   kept stages         \-         \-         \-      \-        \-     \-               signoff.rst
+signoff-13     7a8f9d5   clean make signoff  +0.070     0          0.115   \-        \-     34.3% util.      signoff.rst
+checks-10      7a8f9d5   project scripts     \-         \-         \-      \-        \-     \-               signoff.rst
+views-5        7a8f9d5   kit's Liberty (c)   -0.089     -1.188     0.080   \-        \-     \-               signoff.rst
+density-3      7a8f9d5   density windows     \-         \-         \-      \-        \-     \-               signoff.rst
+bench-2        e5932ae   bench, coverage     \-         \-         \-      \-        \-     \-               README.md
+kit-liberty-1  f2df201   kit's Liberty (d)   -0.089     -1.188     \-      \-        \-     \-               kit_liberty.rst
+bist-power-1   f2df201   BIST power          \-         \-         \-      \-        \-     \-               bist_power.rst
+straps-1       e5932ae   strap procedures    \-         \-         \-      \-        \-     100 straps       README.md
+place-7        e5932ae   global placement    -1.416     -16.7      \-      \-        \-     \-               kit_liberty.rst
+flow-kit-1     e5932ae   flow, clean build   +0.299     0          0.115   0         \-     \-               kit_liberty.rst
+kit-liberty-2  e5932ae   kit's Liberty (d)   +0.146     0          0.094   \-        \-     \-               kit_liberty.rst
+=============  ========  ==================  =========  =========  ======  ========  =====  ===============  =====================
 
 (a) A trial global route of the place-1 netlist, not of place-2.
 
@@ -83,6 +90,10 @@ picosecond. Hold is the fast corner's.
 (c) Sign-off's timing sessions on the chip of signoff-13 with the kit's
 own standard-cell Liberty, and sign-off's parasitics. Hold is the fast
 corner's.
+
+(d) Setup and hold at the slow and fast corners with the kit's current
+standard-cell Liberty (revision 0.1.4) and sign-off's parasitics, mode
+func; bist reads the same.
 
 Hold in the cts-1 row is the fast corner's before its own repair session;
 clock_tree.rst gives each session. The scan shift, four-state reset and

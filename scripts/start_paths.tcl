@@ -14,6 +14,8 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set summary [open $out.summary w]
 puts $summary [format "setup_wns %.3f tns %.3f violators %d" [expr {[sta::worst_slack_cmd max] * 1e9}] \
     [expr {[sta::total_negative_slack_cmd max] * 1e9}] [sta::endpoint_violation_count max]]
+puts $summary [format "hold_wns %.3f tns %.3f violators %d" [expr {[sta::worst_slack_cmd min] * 1e9}] \
+    [expr {[sta::total_negative_slack_cmd min] * 1e9}] [sta::endpoint_violation_count min]]
 close $summary
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format end \
     -digits 3 > $out.worst10

@@ -1,0 +1,95 @@
+read_db $::env(ROC_ODB)
+
+# typical corner, as in the sign-off power analysis
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+foreach macro {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+    read_liberty $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
+}
+
+# constraints and parasitics, as in the virus power check
+# the constraints propagate the clocks only when clock_tree_built is set
+# before they are read
+if {$::env(ROC_SPEF) ne ""} {
+    set ::clock_tree_built 1
+    read_sdc $::env(ROC_SDC)
+    read_spef $::env(ROC_SPEF)
+    set basis "extracted parasitics from $::env(ROC_SPEF)"
+} else {
+    read_sdc $::env(ROC_SDC)
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    estimate_parasitics -placement
+    set basis "parasitics estimated from placement (estimate)"
+}
+puts "bist_power: $basis"
+
+# power of each activity file, with and without the pads
+set failures 0
+set figures [open $::env(ROC_REPORTS)/figures.csv w]
+puts $figures "run,total_mw,core_mw,annotated_pct"
+foreach run $::env(ROC_RUNS) {
+    set saif $::env(ROC_SAIF_[string toupper $run])
+    set report $::env(ROC_REPORTS)/$run
+    if {![file readable $saif]} {
+        puts "bist_power: FAIL $saif is missing"
+        exit 1
+    }
+    read_saif -scope $::env(ROC_SCOPE) $saif
+    report_activity_annotation > $report.annotation
+    set annotation [exec cat $report.annotation]
+    if {![regexp {saif\s+(\d+)} $annotation -> annotated] || ![regexp {unannotated\s+(\d+)} $annotation -> missing]} {
+        puts "bist_power: FAIL no activity annotation reported for $run"
+        exit 1
+    }
+    set coverage [expr {100.0 * $annotated / ($annotated + $missing)}]
+
+    report_power -digits 5 > $report.rpt
+    set text [exec cat $report.rpt]
+    set number {([-+0-9.eE]+)}
+    if {![regexp -line "^Total\\s+$number\\s+$number\\s+$number\\s+$number\\s+\[0-9.\]+%\$" $text -> - - - total]
+        || ![regexp -line "^Pad\\s+$number\\s+$number\\s+$number\\s+$number\\s+\[0-9.\]+%\$" $text -> - - - pads]} {
+        puts "bist_power: FAIL unparsed Total or Pad line in $report.rpt"
+        exit 1
+    }
+    set power(total,$run) [expr {1000.0 * $total}]
+    set power(core,$run) [expr {1000.0 * ($total - $pads)}]
+    set label [string map {window "bist window " bist "bist whole run" virus "virus run"} $run]
+    puts [format "bist_power: %-14s %8.2f mW total, %8.2f mW without pads, %.1f%% of pins annotated" \
+        $label $power(total,$run) $power(core,$run) $coverage]
+    puts $figures [format "%s,%.3f,%.3f,%.2f" $run $power(total,$run) $power(core,$run) $coverage]
+    if {$coverage < 95.0} {
+        puts "bist_power: FAIL the $run run annotates only [format %.1f $coverage]% of the pins"
+        incr failures
+    }
+}
+close $figures
+if {$failures} {
+    exit 1
+}
+
+# the larger bist window against the virus
+set windows [lsearch -all -inline -glob $::env(ROC_RUNS) window*]
+if {![llength $windows] || [lsearch $::env(ROC_RUNS) virus] < 0} {
+    puts "bist_power: FAIL no bist window or no virus run to compare"
+    exit 1
+}
+foreach {part scope} {total total core "without pads"} {
+    set worst($part) [lindex $windows 0]
+    foreach run $windows {
+        if {$power($part,$run) > $power($part,$worst($part))} {
+            set worst($part) $run
+        }
+    }
+    set bist $power($part,$worst($part))
+    set virus $power($part,virus)
+    set larger [expr {$bist > $virus ? "bist" : "virus"}]
+    puts [format "bist_power: %s: %s %.2f mW against virus %.2f mW, %s larger by %.2f mW (%.1f%%)" \
+        $scope [string map {window "bist window "} $worst($part)] $bist $virus $larger \
+        [expr {abs($bist - $virus)}] [expr {100.0 * abs($bist - $virus) / min($bist, $virus)}]]
+}
+
+# static drop is linear in the core current, so this ratio scales the
+# drop of the virus load to the bist load
+puts [format "bist_power: core load of %s is %.4f times the virus's" \
+    [string map {window "bist window "} $worst(core)] [expr {$power(core,$worst(core)) / $power(core,virus)}]]

@@ -30,6 +30,18 @@ release` on the same build (run release-1, commit 5decd57, which is
 and nothing open. The RTL is frozen at commit afde3e9 (see the
 specification's RTL freeze section).
 
+Release 1.1 is in progress. Its design change gives each unit its own
+copy of the datapath reset and store clear registers, since the single
+registers made the released chip miss setup by 0.089 ns when it is timed
+with the kit's current standard-cell Liberty (runs views-5 and
+kit-liberty-1, see the specification's changes after RTL freeze), and
+every repair step of the flow now reads that Liberty. The chip of this
+design, built by the flow from an empty build folder (run flow-kit-1),
+reads setup +0.146 ns and hold +0.094 ns with the kit's current Liberty
+and +0.299 ns and +0.115 ns with the flow's copy that sign-off reads (run
+kit-liberty-2). The clean `make signoff` and `make release` of the
+release commit are still to run (see Open items).
+
 The hot-spot stage (`make hotspot`) adds 100 TopMetal1 and TopMetal2
 straps with their via arrays and 6,795 via stacks through the IR hot
 spots, and spreads 49 clock buffers, on the routed database of the ECO
@@ -135,7 +147,9 @@ whole command once the hot-spot stage has ended, or after it.
 Outside CI: `make proof-mbist` and `make proof-mbist-cases` (the BIST
 survivor's equivalence, below), `make size-report` and
 `make size-report-cases` (the cell count per unit of the specification's
-Sizing section) and `make size-buffers` (buffers at each flow stage).
+Sizing section), `make size-buffers` (buffers at each flow stage), and
+`make bist-power` with `make bist-power-cases` (the power of the bist run
+against the virus's, runs/bist_power.rst).
 
 runs/signoff.csv is the sign-off command's record of the main figures,
 written by `signoff run signoff/roc_chip.toml --record` (run record-3 for
@@ -350,15 +364,14 @@ command, so the command's verdict is unchanged. The release bars of
 - DRC takes about 4.3 hours: the kit's extra decks 0 and 4 (the latch-up
   rules) run flat on one thread each (3.9 and 4.1 hours in signoff-12,
   3.4 and 3.8 hours in signoff-7).
-- The timing reports of `make views` read the flow's copy of the
-  standard-cell Liberty, which sign-off reads too. The kit's own files are
-  a later revision that adds a pin capacitance range, and with them setup
-  at the slow corner reads -0.089 ns in func and bist (31 endpoints, TNS
-  -1.188 ns) on the final chip, where sign-off reads +0.070 ns (run
-  views-5, with sign-off's parasitics). The failing paths run from the
-  data-path reset register to the row candidate counters. Hold is met
-  with either (+0.080 ns with the kit's files at the fast corner). On the
-  chip after the ECO stage the kit's files had read -0.035 ns (views-1).
+- Release 1.0's chip misses setup by 0.089 ns at the slow corner in func
+  and bist when it is timed with the kit's current standard-cell Liberty
+  (31 endpoints, TNS -1.188 ns, runs views-5 and kit-liberty-1), where
+  sign-off reads +0.070 ns with the flow's copy. The design since
+  e5932ae meets it (+0.146 ns, kit-liberty-2), but no release is made of
+  it yet: the clean `make signoff` and `make release` of release 1.1
+  remain to run, and the whole command on the chip of flow-kit-1 had not
+  ended its DRC when this was written.
 - The memory BIST simulation of the final netlist is zero-delay, with the
   kit's behavioural SRAM models. The timing of the BIST paths rests on
   sign-off's static timing in mode bist.
@@ -374,6 +387,15 @@ command, so the command's verdict is unchanged. The release bars of
   pin probabilities, so accesses spread over twelve candidate SRAMs count
   for less than a busy slot 0, and the virus is judged over a run whose
   load phase is 20,000 bins to keep setup and drain from diluting it.
+- The memory BIST draws 21.6% more core power than the virus (112.72
+  against 92.69 mW without the pads over one BIST test, run
+  bist-power-1), since all 14 SRAMs are accessed on every cycle. With the
+  pads the virus is the larger load, by 0.6%. The IR sign-off stands on
+  the virus. Scaled by the core power, the static drop at 1.25 times the
+  BIST load is 0.825% on VDD and 0.627% on VSS, within the 2% limit, but
+  sign-off's analysis takes only the workload of its configuration, so no
+  drop analysis has run with the BIST's activity, whose current gathers
+  in the SRAM cluster (runs/bist_power.rst).
 - The post-route repair leaves about 17 SRAM inputs over their slew
   limit, which the ECO stage mends by swapping their drivers. Its log
   shows why: after the first edits the repair reads no parasitics for the
