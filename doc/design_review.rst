@@ -176,7 +176,7 @@ outcome in the design as it now stands.
        input, so that every copy changes at the same edge. See the
        specification's changes after RTL freeze.
      - bench, coverage and mutants (bench-2); timing with both Liberty
-       revisions on the final chip (views-6)
+       revisions on the final chip (kit-liberty-2)
 
 The reviewers recomputed these budgets and found them sound: 72 signal pads
 and 25 pads per side, a die of about 2,640 um, a core utilization of about

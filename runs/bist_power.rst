@@ -154,3 +154,29 @@ on the machine: 12 minutes for the Verilator build on two threads, 14 s
 for the windowed bist run, 26 s for the whole bist run, 129 s for the
 virus run and 46 s for the power session. The repeated power session
 took 46 s.
+
+bist-power-2 (the chip of flow-kit-1)
+-------------------------------------
+
+The same target of 1594921 on the chip of flow-kit-1 after the hot-spot
+stage, with its own extracted parasitics::
+
+  bist_power: bist window 1    118.08 mW total,   112.66 mW without pads, 100.0% of pins annotated
+  bist_power: bist window 2    118.04 mW total,   112.65 mW without pads, 100.0% of pins annotated
+  bist_power: bist whole run   102.28 mW total,    93.10 mW without pads, 100.0% of pins annotated
+  bist_power: virus run        118.83 mW total,    92.68 mW without pads, 100.0% of pins annotated
+  bist_power: without pads: bist window 1 112.66 mW against virus 92.68 mW, bist larger by 19.98 mW (21.6%)
+  bist_power: core load of bist window 1 is 1.2156 times the virus's
+
+The failing case failed as before. The copied reset registers change
+neither load. Scaled from this chip's own drop at the virus load (run
+signoff-14) by the core power ratio:
+
+====  ===============  ================  ================  =====
+Rail  Virus load       BIST load         1.25 x BIST load  Limit
+====  ===============  ================  ================  =====
+VDD   6.93 mV, 0.578%  8.42 mV, 0.702%   10.53 mV, 0.878%  2%
+VSS   5.37 mV, 0.448%  6.53 mV, 0.544%   8.16 mV, 0.680%   2%
+====  ===============  ================  ================  =====
+
+The caveat above on the spread of the BIST's current holds here too.

@@ -202,3 +202,37 @@ The deck marks no rule (drc/density.lyrdb is empty). The least dense
 active window read 28.76% against 25% on the GDS of hotspot-1 with the
 same fill (density-2, runs/signoff.rst); it was not measured again on
 hotspot-2, whose changes lie on TopMetal1 and TopMetal2.
+
+hotspot-3 (the chip of flow-kit-1)
+----------------------------------
+
+The hot-spot stage of flow-kit-1 ran on that build's ECO stage chip,
+after its own before run (build/signoff-ir-before, 118.23 mW at the
+virus load), with the same definition of a hot spot. It found 54 VDD and
+35 VSS hot tiles, added 80 straps (11 cut back, none left out), 5,424 via
+stacks and 478 TopVia1 arrays, and moved 28 of 35 clock buffers. The
+whole command's drop analysis after it (run signoff-14) and `make
+check-hotspots` give:
+
+=====  =============  =============  ============  ===============
+Rail   Before (mV)    After (mV)     After (%)     At 1.25 x load
+=====  =============  =============  ============  ===============
+VDD    7.95           6.93           0.578%        0.722%
+VSS    6.29           5.37           0.448%        0.560%
+=====  =============  =============  ============  ===============
+
+Every hot spot is cleared (54 of 54 on VDD, 35 of 35 on VSS) and no
+other tile reaches 90% of its rail's worst pin before the stage. Both rails drop a little
+more than on release 1.0's chip (6.51 and 4.95 mV), and the worst pins
+are clock tree buffers near the ghost resolver, as before.
+
+.. figure:: ir_map_VDD_flowkit1_before.png
+
+   VDD drop of the chip of flow-kit-1 before the stage.
+
+.. figure:: ir_map_VDD_flowkit1_after.png
+
+   VDD drop after the stage (signoff-14), on the same scale.
+
+The table of spots, written by `make check-hotspots` on that build, is
+runs/ir_hotspots_table_flowkit1.rst.

@@ -95,6 +95,32 @@ from +0.350 ns to +1.074 ns. The buffer chains of the placement repair
 remain, but each copy now drives only its own unit's loads from next to
 them.
 
+flow-kit-1 (the flow on the new design)
+---------------------------------------
+
+`make hotspot NUM_CORES=8` ran from an empty build folder on a copy of
+the working tree that e5932ae commits, whose rtl/cfg_regs.sv then held an
+older wording of the comment above the copies. Its first global route,
+with the Metal2 and Metal3 adjustments at 0.4, ended with 26 overflows,
+each of one track, at the corners of the south FIFO bank and west of the
+column SRAM row::
+
+  [ERROR GRT-0116] Global routing finished with congestion.
+  Total          4054588        448264           11.06%             2 /  2 / 26
+
+Release 1.0's netlist had routed with none there. With both adjustments
+at 0.3 the flow ran again from the floorplan and routed globally without
+overflow (Metal2 17.9%, Metal3 18.9% used), and detailed routing ended
+with no violation. Setup repair after the tree found nothing to repair at
+its 0.1 ns margin, and the ECO stage's sizing took its session's worst
+slack from +0.36 to +0.48 ns (17 cells resized, 6 SRAM input drivers
+swapped). The second attempt took about four hours to the sealed and
+filled chip, most of it in detailed routing (67 minutes) and the three
+chip fills.
+
+Sign-off's slack check on the chip after the ECO stage read setup
++0.319 ns and hold +0.115 ns (release 1.0: +0.123 ns and +0.117 ns).
+
 kit-liberty-2 (the chip of flow-kit-1)
 --------------------------------------
 
@@ -141,6 +167,99 @@ dp_reset[5], u_out_fifo    1,680, 949      112          +2.267
 The row candidate store's reset paths went from -0.089 ns on the
 released chip to +0.777 ns. The chip's worst setup path with the flow's
 Liberty went from +0.070 ns to +0.299 ns.
+
+signoff-14 and checks-11 (the chip of flow-kit-1)
+--------------------------------------------------
+
+The whole sign-off command started on the chip of flow-kit-1 when its
+hot-spot stage ended (05:33), from the checkout that built it, and the
+project's scripts ran beside it from main at 1594921 on the same build. These
+checks of the command had ended when this record was written::
+
+  PASS  design, size, structure, bench, crossings, placement, equiv
+  FAIL  antenna      0 of 1 items passed, 266 s
+          fail nets: 1 nets break an antenna rule: u_core.pair_row_addr[40] on Metal2 at hold24978/A (ratio 850.23, at most 200.00)
+  PASS  grid, parasitics, electrical, slack, corners, coverage, macros, constrained
+  FAIL  clocks       30 of 33 items passed, 468 s
+          fail slew/func/typ_1p20V_25C: 188.84 ps (at most 150), u_core.u_clk_rst.u_div_rst_sync.stage1_q$_DFF_PN0_/CLK; 2 of 6779 pins over
+          (the same in shift and bist)
+  PASS  exceptions, sdc, frozen, power, gatesim, mutants, routing, ir, rtl
+
+LVS, DRC and the checks after them had not ended, so this run has no
+verdict. Release 1.0's chip passed antenna and clocks. The net
+u_core.pair_row_addr[40] enters a hold buffer, and the clock pin with the
+slow edge is a reset synchronizer's first stage. Both stand in
+signoff/pending until they are mended in the flow.
+
+record-4 (`signoff run --only design,size,placement,bench,routing,power,
+slack,constrained,exceptions,ir --record` on the same build) passed its
+ten checks and wrote runs/signoff.csv: setup +0.298751 ns, hold
++0.114673 ns, 118.184 mW, 56,851 synthesized cells (56,833 in release
+1.0) and 3.24342 m of wire (3.20118 m).
+
+checks-11, the project's scripts:
+
+==========================  ===================================  =====================
+Script                      Result                               Release 1.0 (checks-9)
+==========================  ===================================  =====================
+four-state reset            pass, failing copy fails             the same
+clock tree                  **fails**: skew 0.630 ns, insertion  0.371 ns, 2.802 ns
+                            3.085 ns
+scan shift                  16 of 16 chains, 6,778 flops;        16 of 16, 6,766 flops
+                            broken copy fails on 3, 5 and 12
+virus power                 118.83 against 110.83 mW (+7.2%);    118.85 against
+                            92.68 against 90.83 mW without pads  110.89 mW
+                            (+2.0%)
+IR limit and hot spots      pass; 54 of 54 and 35 of 35 cleared  77 of 77, 56 of 56
+==========================  ===================================  =====================
+
+The clock tree check failed on its measurement, so make stopped before
+its own failing case, which was not run. The tree reaches the registers
+from 2.455 ns (u_cand_col) to 3.085 ns (u_ghost); one leaf buffer there,
+clkbuf_leaf_641, takes 0.485 ns behind a long wire from its parent. On
+the chip before the hot-spot stage the spread was 0.777 ns. With the
+kit's Liberty, which the check now reads, release 1.0's chip reads
+2.828 ns and 0.374 ns.
+
+Bench, coverage and mutants
+---------------------------
+
+bench-2 is `make ci` of e5932ae in a fresh clone with an empty home
+folder, whose sign-off run covers design, bench, coverage and mutants.
+The copies change no figure of release 1.0:
+
+=========================  ============  =============
+Figure                     Release 1.0   bench-2
+=========================  ============  =============
+hit and bin interval       2.00, 2.00    2.00, 2.00
+output rate (M points/s)   33.33         33.33
+lines, branches            99.8%, 99.8%  99.8%, 99.8%
+mutants, all and control   100%, 95%     100%, 95%
+=========================  ============  =============
+
+The one control survivor is the BIST's, proved equivalent by proof-1.
+
+Hot-spot stage procedures
+-------------------------
+
+The hot-spot stage's two strap loops, one per axis, are now one procedure
+(roc_axis_straps) called for each axis, its two loops of TopVia2 arrays
+one procedure (roc_cross_vias), and the session preamble that it shared
+with the ECO stage is roc_open_routed in flow/routed_session.tcl. straps-1
+ran the new scripts, with the flow folder of f2df201 otherwise, on the
+ECO stage's database and before run of the rebuild of f2df201, and
+compared the result with that rebuild's own hot-spot stage through
+scripts/supply_shapes.tcl, which lists every supply shape, via and cell
+place sorted::
+
+  supply_shapes: 776429 lines in .../shapes_old.txt
+  supply_shapes: 776429 lines in .../shapes_new.txt
+  cmp shapes_new.txt shapes_old.txt: no difference
+
+Both made 100 straps (14 cut back), 5,314 TopVia2 arrays, 6,795 via
+stacks and 610 TopVia1 arrays, and moved the same clock buffers. The
+same listing of the ECO stage's database differs from either in 41,254
+lines, so the comparison does see the stage's work.
 
 Not checked here: the views' own timing reports of the chip of
 flow-kit-1 (run views-6), which read the views' OpenRCX extraction rather

@@ -71,13 +71,18 @@ signoff-13     7a8f9d5   clean make signoff  +0.070     0          0.115   \-   
 checks-10      7a8f9d5   project scripts     \-         \-         \-      \-        \-     \-               signoff.rst
 views-5        7a8f9d5   kit's Liberty (c)   -0.089     -1.188     0.080   \-        \-     \-               signoff.rst
 density-3      7a8f9d5   density windows     \-         \-         \-      \-        \-     \-               signoff.rst
-bench-2        e5932ae   bench, coverage     \-         \-         \-      \-        \-     \-               README.md
+bench-2        e5932ae   bench, coverage     \-         \-         \-      \-        \-     \-               kit_liberty.rst
 kit-liberty-1  f2df201   kit's Liberty (d)   -0.089     -1.188     \-      \-        \-     \-               kit_liberty.rst
 bist-power-1   f2df201   BIST power          \-         \-         \-      \-        \-     \-               bist_power.rst
-straps-1       e5932ae   strap procedures    \-         \-         \-      \-        \-     100 straps       README.md
+straps-1       e5932ae   strap procedures    \-         \-         \-      \-        \-     100 straps       kit_liberty.rst
 place-7        e5932ae   global placement    -1.416     -16.7      \-      \-        \-     \-               kit_liberty.rst
 flow-kit-1     e5932ae   flow, clean build   +0.299     0          0.115   0         \-     \-               kit_liberty.rst
 kit-liberty-2  e5932ae   kit's Liberty (d)   +0.146     0          0.094   \-        \-     \-               kit_liberty.rst
+record-4       e5932ae   record, 10 checks   +0.299     0          0.115   \-        \-     935,795 um2      kit_liberty.rst
+hotspot-3      e5932ae   hot-spot stage      \-         \-         \-      \-        \-     80 straps        ir_hotspots.rst
+signoff-14     e5932ae   whole, not ended    +0.299     0          0.115   \-        \-     935,795 um2      kit_liberty.rst
+checks-11      1594921   project scripts     \-         \-         \-      \-        \-     \-               kit_liberty.rst
+bist-power-2   1594921   BIST power          \-         \-         \-      \-        \-     \-               bist_power.rst
 =============  ========  ==================  =========  =========  ======  ========  =====  ===============  =====================
 
 (a) A trial global route of the place-1 netlist, not of place-2.

@@ -150,8 +150,8 @@ views-build: bist-final
 	    ROC_LIBS="$(call view_libs,flow,$(corner))" ROC_ODB=$(FINAL_ODB) ROC_SDC=constraints/func.sdc \
 	    ROC_SPEF=$(call view_spef,$(corner)) ROC_CORNER=$(corner) ROC_MODEL=$(VIEWS)/lib/roc_chip_$(corner).lib))
 
-	$(foreach reports,$(VIEW_REPORTS),$(call timing_session,$(word 2,$(subst /, ,$(reports))),$(word 3,$(subst /, ,$(reports))),\
-	    $(word 4,$(subst /, ,$(reports))),$(VIEWS)/$(reports)))
+	$(foreach reports,$(VIEW_REPORTS),$(call timing_session,$(word 2,$(subst /, ,$(reports))),$(word 3,$(subst /, ,$(reports))),$(strip \
+	    $(word 4,$(subst /, ,$(reports)))),$(VIEWS)/$(reports)))
 	$(call check_timing,$(VIEW_REPORTS:%=$(VIEWS)/%))
 
 

@@ -11,7 +11,7 @@ The chip is one flat level, `roc_chip` (pad ring and core), in IHP SG13G2:
 a core clock of 133.33 MHz, twelve 256x16 candidate SRAMs, two 256x32 FIFO
 SRAMs and 100 pads on a die of 2692 um square.
 
-![routed chip after the hot-spot stage, RTL of afde3e9, stage of eb04933, run hotspot-2, drawn again unchanged from the build of signoff-13](runs/layout.png)
+![routed chip after the hot-spot stage, design of e5932ae, run flow-kit-1 (hot-spot stage hotspot-3); release 1.0's chip was drawn from hotspot-2](runs/layout.png)
 
 The documents are in doc/: the specification (`doc/spec.rst`), the
 interface (`doc/interface.rst`), the integration notes
@@ -39,10 +39,15 @@ every repair step of the flow now reads that Liberty. The chip of this
 design, built by the flow from an empty build folder (run flow-kit-1),
 reads setup +0.146 ns and hold +0.094 ns with the kit's current Liberty
 and +0.299 ns and +0.115 ns with the flow's copy that sign-off reads (run
-kit-liberty-2). The clean `make signoff` and `make release` of the
-release commit are still to run (see Open items).
+kit-liberty-2). On that chip the whole sign-off command (run signoff-14)
+fails two checks that release 1.0's chip passes, antenna (one net into a
+hold buffer) and clocks (clock slew at the typical corner on two pins),
+and the project's clock tree check reads 0.630 ns of skew against the
+0.6 ns limit (run checks-11). These stand in signoff/pending. The clean
+`make signoff` and `make release` of release 1.1 are still to run (see
+Open items).
 
-The hot-spot stage (`make hotspot`) adds 100 TopMetal1 and TopMetal2
+On release 1.0's chip the hot-spot stage (`make hotspot`) adds 100 TopMetal1 and TopMetal2
 straps with their via arrays and 6,795 via stacks through the IR hot
 spots, and spreads 49 clock buffers, on the routed database of the ECO
 stage. It clears every hot spot: the worst drop falls from 0.646% to
@@ -59,6 +64,10 @@ core after routing (the limit is 52%).
 
 Each figure names the commit of the RTL it was measured on, the commit
 of the flow and bench where it matters, and the run (see runs/runs.rst).
+Rows naming e5932ae are of the chip of the design since release 1.0
+(run flow-kit-1, built from an empty build folder, with sign-off run
+signoff-14 on it); the other rows are of release 1.0's chip and have not
+been measured again.
 The chip after the hot-spot stage is that of run hotspot-2 (stage of
 eb04933 on the build of 18fea22). Figures
 from placement or from the tree use estimated parasitics and are
@@ -71,21 +80,24 @@ estimates.
 | output rate (bench_output_mpts) | >= 33.3 M points/s | 33.33 | afde3e9, signoff-11 |
 | coverage, lines and branches | >= 90% each | 99.8%, 99.8% (packer lines 555 and 556 not reached) | afde3e9, signoff-11 |
 | mutants caught, all and control | >= 85%, >= 70% | 100%, 95% (1 survivor, proved equivalent by proof-1) | cdca1c2, mutants-1 |
-| cells, synthesis | about 31,000 (early estimate), ceiling 62,000 | 56,761 standard cells (56,833 with the signal pads), planned size corrected in the specification | afde3e9, size-1 and signoff-11 |
+| cells, synthesis | about 31,000 (early estimate), ceiling 62,000 | 56,851 with the signal pads (release 1.0: 56,761 standard cells, 56,833 with the pads), planned size corrected in the specification | e5932ae, record-4; afde3e9, size-1 |
 | outline, die area (goal at RTL freeze) | <= 7,250,000 um2 | 7,246,864 um2 (2,692 um square) | afde3e9, signoff-11 |
 | core utilization after routing | <= 52% | 34.3% (cells and SRAMs) | afde3e9, signoff-11 |
-| setup, every mode, slow corner with OCV | >= 0 | +0.070 ns (func and bist); +0.123 ns before the hot-spot stage | afde3e9, eb04933, signoff-11 |
-| hold, every mode, slow and fast | >= 0 | +0.115 ns (func and bist, fast corner) | afde3e9, eb04933, signoff-11 |
+| setup, every mode, slow corner with OCV | >= 0 | +0.299 ns (func and bist), +0.319 ns before the hot-spot stage; release 1.0: +0.070 ns | e5932ae, signoff-14 and flow-kit-1 |
+| setup with the kit's current standard-cell Liberty, slow corner | >= 0 | +0.146 ns (func and bist), +2.229 ns (shift); release 1.0's chip: -0.089 ns | e5932ae, kit-liberty-2; f2df201, kit-liberty-1 |
+| hold, every mode, slow and fast | >= 0 | +0.115 ns (fast corner, every mode) | e5932ae, signoff-14 |
+| hold with the kit's current standard-cell Liberty | >= 0 | +0.094 ns (fast corner, every mode), +0.140 ns at the slow corner | e5932ae, kit-liberty-2 |
 | slew, capacitance and fanout | Liberty and SDC limits | met in every mode and corner | afde3e9, eb04933, signoff-11 |
-| clock insertion from the pad, routed | <= 3.5 ns | 2.802 ns (2.786 ns before the stage) | afde3e9, eb04933, checks-8 |
-| clock skew, routed | <= 0.6 ns | 0.371 ns (0.384 ns before the stage) | afde3e9, eb04933, checks-8 |
-| static IR drop per rail at the virus load | <= 1.6% | VDD 0.543% (6.51 mV), VSS 0.413% (4.95 mV); 0.646% and 0.505% before the stage | afde3e9, eb04933, signoff-11 |
-| the same at 1.25 times the virus load | <= 2% | VDD 0.678%, VSS 0.516% (static drop scales with the load current) | afde3e9, eb04933, signoff-11 |
-| IR hot spots cleared | every tile at or above 90% of the old worst falls below it, no other rises | 77 of 77 on VDD, 56 of 56 on VSS, none new | afde3e9, eb04933, signoff-7 and signoff-11 |
-| virus power above the sustained workload, total | virus > workload | +7.96 mW (118.85 against 110.89 mW) | afde3e9, eb04933, checks-8 |
-| the same without the pads | virus > workload | +1.79 mW (92.69 against 90.89 mW) | afde3e9, eb04933, checks-8 |
-| scan shift through every chain | 16 chains pass | 16 of 16, 6,766 flops, routed netlist | afde3e9, eb04933, checks-8 |
-| no unknown control output after reset | none | none | afde3e9, checks-8 |
+| clock insertion from the pad, routed | <= 3.5 ns | 3.085 ns (3.227 ns before the stage); release 1.0: 2.802 ns | e5932ae, checks-11 |
+| clock skew, routed | <= 0.6 ns | **missed**: 0.630 ns (0.777 ns before the stage); release 1.0: 0.371 ns | e5932ae, checks-11 |
+| static IR drop per rail at the virus load | <= 1.6% | VDD 0.578% (6.93 mV), VSS 0.448% (5.37 mV); 0.662% and 0.524% before the stage | e5932ae, signoff-14 |
+| the same at 1.25 times the virus load | <= 2% | VDD 0.722%, VSS 0.560% (static drop scales with the load current) | e5932ae, signoff-14 |
+| IR hot spots cleared | every tile at or above 90% of the old worst falls below it, no other rises | 54 of 54 on VDD, 35 of 35 on VSS, none new | e5932ae, signoff-14 |
+| BIST power against the virus, without the pads | the IR sign-off stands on the virus | the BIST draws 21.6% more (112.66 against 92.68 mW); drop at 1.25 times the BIST load scaled to 0.878% VDD, 0.680% VSS | e5932ae, bist-power-2 (release 1.0's chip: the same 21.6%, bist-power-1) |
+| virus power above the sustained workload, total | virus > workload | +8.01 mW (118.83 against 110.83 mW) | e5932ae, checks-11 |
+| the same without the pads | virus > workload | +1.85 mW (92.68 against 90.83 mW) | e5932ae, checks-11 |
+| scan shift through every chain | 16 chains pass | 16 of 16, 6,778 flops, routed netlist | e5932ae, checks-11 |
+| no unknown control output after reset | none | none | e5932ae, checks-11 |
 | LVS of the GDS | clean | clean, 20 items | afde3e9, eb04933, signoff-11; 15e430d, signoff-12 |
 | DRC of the GDS | clean | clean, every deck with the kit's extra rules (1,207 Pad.fR markers of the kit's bond pads, which sign-off does not count); density: active 39.79% | afde3e9, eb04933, signoff-11; 15e430d, signoff-12 |
 | memory BIST through the downlink, final netlist | every SRAM passes | all 14 SRAMs pass both tests, zero-delay simulation of the routed netlist; sign-off's gate-level runs pass too | afde3e9, eb04933, views-3 and signoff-11 |
@@ -152,8 +164,9 @@ Sizing section), `make size-buffers` (buffers at each flow stage), and
 against the virus's, runs/bist_power.rst).
 
 runs/signoff.csv is the sign-off command's record of the main figures,
-written by `signoff run signoff/roc_chip.toml --record` (run record-3 for
-the chip after the hot-spot stage) and committed as written. The command's
+written by `signoff run signoff/roc_chip.toml --record` (run record-4,
+for the chip of flow-kit-1 after the hot-spot stage; record-3 was release
+1.0's) and committed as written. The command's
 `record` check holds every whole run within 2% of it, so a change that
 moves those figures is recorded again in the same commit.
 
@@ -333,11 +346,21 @@ it was recorded, and its DRC had not ended.
 
 ## Open items
 
-The sign-off command fails no item on the chip of release 1.0. Since
-release 1.0, signoff/pending lists the open items below as the project's
-own rows, each with its figure and cause. No row names a check of the
-command, so the command's verdict is unchanged. The release bars of
-5decd57 ran with the file empty.
+The sign-off command fails no item on the chip of release 1.0. On the
+chip of the current design (flow-kit-1) it fails antenna and clocks (run
+signoff-14), and those two stand in signoff/pending under the command's
+own keys, so its verdict there is OPEN rather than FAIL. The other rows
+of signoff/pending are the project's own, each with its figure and
+cause. The release bars of 5decd57 ran with the file empty.
+
+- Antenna on the chip of flow-kit-1: u_core.pair_row_addr[40] breaks the
+  Metal2 rule at the input of a hold buffer (ratio 850, limit 200). Clock
+  slew on the same chip: 188.84 ps at the typical corner on two clock
+  pins (limit 150), one of them a reset synchronizer's first stage.
+- Clock skew on the chip of flow-kit-1: the project's check reads
+  0.630 ns against the 0.6 ns limit (3.085 ns insertion), from one leaf
+  buffer near the ghost resolver that sits behind a long wire (run
+  checks-11). Release 1.0's chip reads 0.371 ns.
 
 - The hot-spot stage cuts back 14 TopMetal2 straps at the pads' feeds
   into the ring, so that they no longer reach the ring. The worst drops
@@ -392,7 +415,8 @@ command, so the command's verdict is unchanged. The release bars of
   bist-power-1), since all 14 SRAMs are accessed on every cycle. With the
   pads the virus is the larger load, by 0.6%. The IR sign-off stands on
   the virus. Scaled by the core power, the static drop at 1.25 times the
-  BIST load is 0.825% on VDD and 0.627% on VSS, within the 2% limit, but
+  BIST load is 0.878% on VDD and 0.680% on VSS on the chip of flow-kit-1
+  (0.825% and 0.627% on release 1.0's), within the 2% limit, but
   sign-off's analysis takes only the workload of its configuration, so no
   drop analysis has run with the BIST's activity, whose current gathers
   in the SRAM cluster (runs/bist_power.rst).
