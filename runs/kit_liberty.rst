@@ -185,8 +185,9 @@ checks of the command had ended when this record was written::
           (the same in shift and bist)
   PASS  exceptions, sdc, frozen, power, gatesim, mutants, routing, ir, rtl
 
-LVS, DRC and the checks after them had not ended, so this run has no
-verdict. Release 1.0's chip passed antenna and clocks. The net
+  PASS  lvs          20 of 20 items passed, 2004 s
+
+DRC and the checks after it had not ended, so this run has no verdict. Release 1.0's chip passed antenna and clocks. The net
 u_core.pair_row_addr[40] enters a hold buffer, and the clock pin with the
 slow edge is a reset synchronizer's first stage. Both stand in
 signoff/pending until they are mended in the flow.
@@ -261,7 +262,17 @@ stacks and 610 TopVia1 arrays, and moved the same clock buffers. The
 same listing of the ECO stage's database differs from either in 41,254
 lines, so the comparison does see the stage's work.
 
-Not checked here: the views' own timing reports of the chip of
-flow-kit-1 (run views-6), which read the views' OpenRCX extraction rather
-than sign-off's, and the kit's typical corner, which sign-off does not
-time.
+views-6
+-------
+
+`make views` of 8c341e4 on the same build (the IR maps and hot-spot table
+of hotspot-3 and signoff-14's rail voltages) built every view and passed
+its checks. The BIST on the final netlist passed on all 14 SRAMs
+(zero-delay). Its timing sessions, one per Liberty, mode and corner, read
+the views' own OpenRCX extraction with sign-off's capacitance scaling and
+give the figures of kit-liberty-2 at the slow and fast corners. At the
+typical corner, which sign-off does not time, setup is +2.496 ns (flow)
+and +2.466 ns (kit) in func and bist, and hold +0.195 ns and +0.170 ns.
+No setup or hold endpoint fails in any of the 18 sessions. The 19 slew
+and capacitance counts are the output pads' pins on the board's 5 pF,
+and the fanout count is an antenna diode, as in earlier views.

@@ -98,9 +98,9 @@ estimates.
 | the same without the pads | virus > workload | +1.85 mW (92.68 against 90.83 mW) | e5932ae, checks-11 |
 | scan shift through every chain | 16 chains pass | 16 of 16, 6,778 flops, routed netlist | e5932ae, checks-11 |
 | no unknown control output after reset | none | none | e5932ae, checks-11 |
-| LVS of the GDS | clean | clean, 20 items | afde3e9, eb04933, signoff-11; 15e430d, signoff-12 |
+| LVS of the GDS | clean | clean, 20 items | e5932ae, signoff-14; 15e430d, signoff-12 |
 | DRC of the GDS | clean | clean, every deck with the kit's extra rules (1,207 Pad.fR markers of the kit's bond pads, which sign-off does not count); density: active 39.79% | afde3e9, eb04933, signoff-11; 15e430d, signoff-12 |
-| memory BIST through the downlink, final netlist | every SRAM passes | all 14 SRAMs pass both tests, zero-delay simulation of the routed netlist; sign-off's gate-level runs pass too | afde3e9, eb04933, views-3 and signoff-11 |
+| memory BIST through the downlink, final netlist | every SRAM passes | all 14 SRAMs pass both tests, zero-delay simulation of the routed netlist; sign-off's gate-level runs pass too | e5932ae, views-6 and signoff-14 |
 | whole sign-off command, every mode and corner | SIGNOFF PASS | SIGNOFF PASS with 31 checks on the clean build of release 1.0; the same on hotspot-2 (signoff-11) | afde3e9, 15e430d, signoff-12 |
 | release bars (`signoff run --release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS, 31 checks, signoff/pending empty, on the clean build of signoff-12 | afde3e9, 5decd57, release-1 |
 
