@@ -77,9 +77,9 @@ foreach net_name {VDD VSS} {
     # new upright strap with every horizontal stripe, ring side and new
     # strap, and each new horizontal strap with the old upright stripes and
     # ring sides
-    set crossings [roc_cross_vias $block $wire $new_vertical \
+    set crossings [roc_cross_vias $block $wire via6_7 $new_vertical \
         [concat [dict get $stripes horizontal] [dict get $stripes horizontal_ring] $new_horizontal]]
-    incr crossings [roc_cross_vias $block $wire \
+    incr crossings [roc_cross_vias $block $wire via6_7 \
         [concat [dict get $stripes vertical] [dict get $stripes vertical_ring]] $new_horizontal]
     utl::info FLW 94 "$net_name: $crossings TopVia2 arrays"
 
@@ -108,16 +108,7 @@ foreach net_name {VDD VSS} {
     }
 
     # topmetal1 onto the srams' metal5 straps
-    set macro_straps [roc_stripes $net Metal5 macro]
-    foreach strap $new_vertical {
-        foreach macro_strap $macro_straps {
-            set overlap [roc_overlap $strap $macro_strap]
-            if {$overlap ne ""} {
-                roc_via $block $wire via5_6 $overlap
-                incr macro_vias
-            }
-        }
-    }
+    incr macro_vias [roc_cross_vias $block $wire via5_6 $new_vertical [roc_stripes $net Metal5 macro]]
 }
 utl::info FLW 95 "$strap_count straps ($straps_cut cut back, $straps_dropped left out), $stacks via stacks to metal1, $skipped stack sites left for signal wires, $macro_vias TopVia1 arrays onto sram straps"
 utl::info FLW 105 "$channel_stacks via stacks in the channel between the candidate srams, [format %.1f [expr {($channel_high - $channel_low) / double($dbu)}]] um high, each with a metal5 pad of 3 um across two tracks; no metal5 strap is added"

@@ -213,15 +213,16 @@ proc ::roc_axis_straps {wire axis stripes span offset shapes clearance} {
         [concat [dict get $stripes $other] [dict get $stripes ${other}_ring]]]
 }
 
-# a TopVia2 array wherever an upright TopMetal1 shape crosses a horizontal
-# TopMetal2 shape of the wire's net. Returns the count.
-proc ::roc_cross_vias {block wire uprights acrosses} {
+# a via array of the level wherever an upright shape crosses a horizontal
+# one of the wire's net, on the layers that the level joins. Returns the
+# count.
+proc ::roc_cross_vias {block wire level uprights acrosses} {
     set count 0
     foreach upright $uprights {
         foreach across $acrosses {
             set overlap [roc_overlap $upright $across]
             if {$overlap ne ""} {
-                roc_via $block $wire via6_7 $overlap
+                roc_via $block $wire $level $overlap
                 incr count
             }
         }

@@ -1,8 +1,8 @@
 # session on a routed database
 # the ECO and hot-spot stages each open the routed database that they
-# change with the flow's slow-corner Liberty, its constraints with the
-# clock tree built, the platform's layer resistance and capacitance, and
-# the parasitics extracted from it. Returns the block.
+# change with the slow-corner Liberty that the flow reads, its constraints
+# with the clock tree built, the platform's layer resistance and
+# capacitance, and the parasitics extracted from it. Returns the block.
 proc ::roc_open_routed {odb spef} {
     foreach lib $::env(SLOW_LIB_FILES) {
         read_liberty $lib

@@ -1,28 +1,5 @@
-read_db $::env(ROC_ODB)
-
-# typical corner, as in the sign-off power analysis
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-foreach macro {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
-}
-
-# constraints and parasitics, as in the virus power check
-# the constraints propagate the clocks only when clock_tree_built is set
-# before they are read
-if {$::env(ROC_SPEF) ne ""} {
-    set ::clock_tree_built 1
-    read_sdc $::env(ROC_SDC)
-    read_spef $::env(ROC_SPEF)
-    set basis "extracted parasitics from $::env(ROC_SPEF)"
-} else {
-    read_sdc $::env(ROC_SDC)
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-    estimate_parasitics -placement
-    set basis "parasitics estimated from placement (estimate)"
-}
-puts "bist_power: $basis"
+source [file join [file dirname [info script]] power_session.tcl]
+roc_power_session bist_power
 
 # power of each activity file, with and without the pads
 set failures 0

@@ -1,13 +1,7 @@
 # endpoints reached from some start registers, by unit, with the worst
 # slack, the centroid and its distance from the register, and the worst
 # path through the register; beside it the worst ten paths of the session
-foreach lib $::env(ROC_LIBS) {
-    read_liberty $lib
-}
-read_db $::env(ROC_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(ROC_SDC)
-read_spef $::env(ROC_SPEF)
+source [file join [file dirname [info script]] views_session.tcl]
 set out $::env(ROC_OUT)
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 

@@ -1,29 +1,5 @@
-read_db $::env(ROC_ODB)
-
-# typical corner, as in the sign-off power analysis
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-foreach macro {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
-}
-
-# constraints and parasitics
-# a SPEF comes from a routed design, whose clocks are propagated. Without
-# one the wires are estimated from placement, and every figure printed is
-# then an estimate.
-if {$::env(ROC_SPEF) ne ""} {
-    set ::clock_tree_built 1
-    read_sdc $::env(ROC_SDC)
-    read_spef $::env(ROC_SPEF)
-    set basis "extracted parasitics from $::env(ROC_SPEF)"
-} else {
-    read_sdc $::env(ROC_SDC)
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-    estimate_parasitics -placement
-    set basis "parasitics estimated from placement (estimate)"
-}
-puts "virus_power: $basis"
+source [file join [file dirname [info script]] power_session.tcl]
+roc_power_session virus_power
 
 # power of each run, with and without the pads
 # a run that leaves more than 5% of the pins without activity is not used,
