@@ -260,7 +260,10 @@ place sorted::
 Both made 100 straps (14 cut back), 5,314 TopVia2 arrays, 6,795 via
 stacks and 610 TopVia1 arrays, and moved the same clock buffers. The
 same listing of the ECO stage's database differs from either in 41,254
-lines, so the comparison does see the stage's work.
+lines, so the comparison does see the stage's work. straps-2 repeated the
+run after the TopVia1 loop onto the SRAM straps also went through
+roc_cross_vias, which now takes the via level, and gave the same 776,429
+lines.
 
 views-6
 -------

@@ -84,6 +84,7 @@ signoff-14     e5932ae   whole, not ended    +0.299     0          0.115   \-   
 checks-11      1594921   project scripts     \-         \-         \-      \-        \-     \-               kit_liberty.rst
 bist-power-2   1594921   BIST power          \-         \-         \-      \-        \-     \-               bist_power.rst
 views-6        8c341e4   IR, maps, views     +0.299     0          0.115   \-        \-     \-               kit_liberty.rst
+straps-2       8621fb5   strap procedures    \-         \-         \-      \-        \-     100 straps       kit_liberty.rst
 =============  ========  ==================  =========  =========  ======  ========  =====  ===============  =====================
 
 (a) A trial global route of the place-1 netlist, not of place-2.
