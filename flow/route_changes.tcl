@@ -60,10 +60,19 @@ proc ::roc_unroute_changes {block snapshot {cells {}}} {
 # band's north edge, at the end of a 460 um metal2 wire across it, broke
 # the antenna rule in every round, because each of its 23 diodes found its
 # place 35 to 95 um away, where it did not relieve that wire.
+# The blockages come back before the fillers. Filler placement leaves
+# their rows empty, and the chip's active fill needs that room: with the
+# band's rows filled, the two 800 um windows over the band's west half
+# read 24.18% and 24.31% active against the minimum of 25% (rule AFil.g2,
+# run release-t2), where release 1.0's chip left them to the active fill.
 proc ::roc_route_changes {drc_report} {
     set block [ord::get_db_block]
+    set held {}
     foreach blockage [$block getBlockages] {
         if {[$blockage getMaxDensity] > 0} {
+            set box [$blockage getBBox]
+            lappend held [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$blockage getMaxDensity] [$blockage isSoft]]
             odb::dbBlockage_destroy $blockage
         }
     }
@@ -74,6 +83,14 @@ proc ::roc_route_changes {drc_report} {
         repair_antennas
         detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
         incr rounds
+    }
+    foreach box $held {
+        lassign $box x0 y0 x1 y1 density soft
+        set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+        $blockage setMaxDensity $density
+        if {$soft} {
+            $blockage setSoft
+        }
     }
     filler_placement $::env(FILL_CELLS)
     global_connect
