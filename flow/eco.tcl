@@ -41,7 +41,7 @@ set sizes [dict create]
 foreach inst [$block getInsts] {
     dict set sizes [$inst getName] [[$inst getMaster] getName]
 }
-remove_fillers
+roc_clear_rows $block
 source [file join [file dirname [info script]] routing_layers.tcl]
 global_route -start_incremental
 foreach inst $swapped {

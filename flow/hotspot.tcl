@@ -137,7 +137,7 @@ set places [dict create]
 foreach inst $spread {
     dict set places [$inst getName] [$inst getLocation]
 }
-remove_fillers
+roc_clear_rows $block
 source [file join [file dirname [info script]] routing_layers.tcl]
 global_route -start_incremental
 

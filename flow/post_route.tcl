@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 source [file join [file dirname [info script]] route_changes.tcl]
 set before [roc_pin_snapshot $block]
 
-remove_fillers
+roc_clear_rows $block
 source [file join [file dirname [info script]] routing_layers.tcl]
 global_route -start_incremental
 

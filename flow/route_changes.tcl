@@ -49,33 +49,44 @@ proc ::roc_unroute_changes {block snapshot {cells {}}} {
     return [dict size $changed]
 }
 
-# new routing of the nets whose wires were destroyed
-# the fillers come out before the edits so that diodes find room, as in the
-# flow's own stage. Three antenna rounds left one net of 4 over the limit
-# after the post-route repair, so up to six are allowed.
-# The placement blockages that held global placement out of the band above
-# the row-axis srams and half out of the channel mouths go first. The
+# rows cleared for the edits
+# the fillers come out so that new and moved cells and diodes find room,
+# and so do the placement blockages that held global placement out of the
+# band above the row-axis srams and half out of the channel mouths. The
 # legalizer keeps every cell out of them, so the band's rows stay empty and
 # the row above it full. On flow-kit-1's chip a hold buffer input at the
 # band's north edge, at the end of a 460 um metal2 wire across it, broke
 # the antenna rule in every round, because each of its 23 diodes found its
-# place 35 to 95 um away, where it did not relieve that wire.
-# The blockages come back before the fillers. Filler placement leaves
-# their rows empty, and the chip's active fill needs that room: with the
-# band's rows filled, the two 800 um windows over the band's west half
-# read 24.18% and 24.31% active against the minimum of 25% (rule AFil.g2,
-# run release-t2), where release 1.0's chip left them to the active fill.
-proc ::roc_route_changes {drc_report} {
-    set block [ord::get_db_block]
-    set held {}
+# place 35 to 95 um away, where it did not relieve that wire. Each
+# blockage's box, maximum density and kind is kept for roc_route_changes.
+proc ::roc_clear_rows {block} {
+    remove_fillers
+    set ::roc_held_blockages {}
     foreach blockage [$block getBlockages] {
         if {[$blockage getMaxDensity] > 0} {
             set box [$blockage getBBox]
-            lappend held [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            lappend ::roc_held_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
                 [$blockage getMaxDensity] [$blockage isSoft]]
             odb::dbBlockage_destroy $blockage
         }
     }
+}
+
+# new routing of the nets whose wires were destroyed
+# Three antenna rounds left one net of 4 over the limit after the
+# post-route repair, so up to six are allowed. The blockages that
+# roc_clear_rows took out come back before the fillers: filler placement
+# leaves their rows empty, and the chip's active fill needs that room.
+# With the band's rows filled, the two 800 um windows over the band's west
+# half read 24.18% and 24.31% active against the minimum of 25% (rule
+# AFil.g2, run release-t2), where release 1.0's chip left them to the
+# active fill. Cells and diodes placed in them meanwhile stay, so the next
+# stage clears the rows again before it legalizes.
+proc ::roc_route_changes {drc_report} {
+    if {![info exists ::roc_held_blockages]} {
+        utl::error FLW 59 "the rows were not cleared by roc_clear_rows before the routing of changed nets"
+    }
+    set block [ord::get_db_block]
     global_route -end_incremental
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
     set rounds 0
@@ -84,7 +95,7 @@ proc ::roc_route_changes {drc_report} {
         detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
         incr rounds
     }
-    foreach box $held {
+    foreach box $::roc_held_blockages {
         lassign $box x0 y0 x1 y1 density soft
         set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
         $blockage setMaxDensity $density
