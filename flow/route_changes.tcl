@@ -58,7 +58,10 @@ proc ::roc_unroute_changes {block snapshot {cells {}}} {
 # band's north edge, at the end of a 460 um metal2 wire across it, broke
 # the antenna rule in every round, because each of its 23 diodes found its
 # place 35 to 95 um away, where it did not relieve that wire. Each
-# blockage's box, maximum density and kind is kept for roc_route_changes.
+# blockage's box, maximum density and kind is kept for roc_route_changes:
+# from the blockages themselves on the routing stage's database, and from
+# the block's property roc_blockages on the databases that this file's
+# stages write, which hold the blockages no more.
 proc ::roc_clear_rows {block} {
     remove_fillers
     set ::roc_held_blockages {}
@@ -70,6 +73,13 @@ proc ::roc_clear_rows {block} {
             odb::dbBlockage_destroy $blockage
         }
     }
+    set kept [odb::dbStringProperty_find $block roc_blockages]
+    if {$kept ne "NULL"} {
+        if {[llength $::roc_held_blockages]} {
+            utl::error FLW 74 "partial placement blockages and the property roc_blockages on one database"
+        }
+        set ::roc_held_blockages [$kept getValue]
+    }
 }
 
 # new routing of the nets whose wires were destroyed
@@ -80,11 +90,14 @@ proc ::roc_clear_rows {block} {
 # With the band's rows filled, the two 800 um windows over the band's west
 # half read 24.18% and 24.31% active against the minimum of 25% (rule
 # AFil.g2, run release-t2), where release 1.0's chip left them to the
-# active fill. Cells and diodes placed in them meanwhile stay, so the next
-# stage clears the rows again before it legalizes.
+# active fill. Cells and diodes placed in them meanwhile stay, so the
+# blockages go again once the fillers are placed, and the database keeps
+# their boxes in the property roc_blockages: with the blockages over those
+# cells, the ECO stage's placement check and sign-off's found them outside
+# the rows (DPL-0033, and 22 cells in signoff-17b).
 proc ::roc_route_changes {drc_report} {
     if {![info exists ::roc_held_blockages]} {
-        utl::error FLW 59 "the rows were not cleared by roc_clear_rows before the routing of changed nets"
+        utl::error FLW 73 "the rows were not cleared by roc_clear_rows before the routing of changed nets"
     }
     set block [ord::get_db_block]
     global_route -end_incremental
@@ -104,5 +117,16 @@ proc ::roc_route_changes {drc_report} {
         }
     }
     filler_placement $::env(FILL_CELLS)
+    foreach blockage [$block getBlockages] {
+        if {[$blockage getMaxDensity] > 0} {
+            odb::dbBlockage_destroy $blockage
+        }
+    }
+    set kept [odb::dbStringProperty_find $block roc_blockages]
+    if {$kept eq "NULL"} {
+        odb::dbStringProperty_create $block roc_blockages $::roc_held_blockages
+    } else {
+        $kept setValue $::roc_held_blockages
+    }
     global_connect
 }
