@@ -44,7 +44,10 @@ not show a diode landing in the band, since none was needed. The flow
 change (flow/route_changes.tcl): the routing of the changed nets in the
 post-route, ECO and hot-spot stages first removes the partial placement
 blockages (the band and the two channel mouths), which serve global
-placement alone, so that diodes and the fill can use those rows.
+placement alone, so that diodes can use those rows. Since 1e273a4 the
+blockages come out with the fillers at the start of each of those stages
+and are there again for filler placement alone (see Active density in
+the band, below).
 
 Clock slew: the divided clock's reset synchronizer
 --------------------------------------------------
@@ -176,3 +179,85 @@ stage moved 39 clock buffers, clkbuf_5_17_0 and its parent among them,
 and routed their nets again, and the skew fell to 0.325 ns. The skew therefore still rests on the hot-spot stage's
 rerouting of one detoured branch; a tree that never crosses an SRAM row
 below its trunk would not.
+
+Active density in the band
+--------------------------
+
+Run signoff-16 was `make signoff` of af622ec on signoff-15's build: it
+redid the run before the hot-spot stage and the stage itself (92
+straps, 14 of them cut back, 5,938 via stacks, 39 clock buffers moved),
+and its project scripts gave the figures of checks-12. Beside it, run release-t2
+ran the release bars (`make release`, a clone of af622ec with
+signoff/pending emptied) on the same chip. They failed two checks:
+
+- drc: rule AFil.g2, active density 24.18% in the 800 um window at x 400
+  to 1,200 um, y 1,600 to 2,400 um and 24.31% in the window at x 800 to
+  1,600 um, against the minimum of 25%. The chip's active density was
+  36.24% against the 35% minimum; release 1.0's chip read 39.79%.
+- record: 852 excepted endpoints against the 856 of runs/signoff.csv,
+  which was recorded on flow-kit-1's chip (record-4). The record is
+  written again on the new chip.
+
+Every other check of the release bars passed, LVS among them. Since the
+whole command's DRC runs the same density deck, signoff-16 was stopped.
+
+The two windows cover the west half of the band above the row-axis SRAMs.
+The band's rows hold almost no cells, and release 1.0's chip had no
+fillers in them either, because filler placement leaves the rows of a
+placement blockage empty; the chip's active fill, which keeps clear of
+every cell outline, filled those rows instead (191,335 um2 of fill
+squares in the first window). On the chip of 0952308 the blockages were
+gone when the post-route, ECO and hot-spot stages placed their fillers,
+so the rows filled with sg13g2_fill_2 cells, which hold no active area,
+and the fill squares in that window fell to 20,580 um2.
+
+=========  ==========================================================  =======================
+Run        What was run                                                Window at x 400, y 1,600
+=========  ==========================================================  =======================
+fill-1     release 1.0's final GDS (a rebuild of f2df201), signoff-15's  80,691 and 141,768
+           final GDS: cells in the window and active area               fillers; fill squares
+                                                                        191,335 and 20,580 um2
+fill-2     the routing stage's database of signoff-15's build: fillers  141,540 fillers with
+           removed and placed again, blockages left out or put back     them left out, 80,710
+                                                                        with them back
+=========  ==========================================================  =======================
+
+The flow change took three commits, each run on the build of signoff-15
+(flow/route_changes.tcl):
+
+- df3dc64 kept each partial blockage's box, maximum density and kind when
+  the routing of the changed nets removed it, and created it again after
+  the antenna rounds, before filler placement. Its post-route stage ran
+  (signoff-17a), but the ECO stage stopped at its placement check
+  (DPL-0033, two cells outside the rows): the post-route stage's antenna
+  rounds had placed diodes in the band, the blockage came back over them,
+  and the ECO stage legalized with it in place.
+- 81d261a clears the rows in one procedure, roc_clear_rows, at the start
+  of each of the three stages: fillers and partial blockages come out
+  together before the stage legalizes, and roc_route_changes puts the
+  blockages back before the fillers. `make signoff` of it (signoff-17b)
+  built the chip: the post-route stage, the ECO stage, the run before the
+  hot-spot stage and the stage itself from 14:49 to 16:16 UTC. Its GDS
+  reads 41.8% active over the chip in the fill script's own count (38.0%
+  on signoff-16's chip). The whole command's placement check failed on
+  it: the final database held the blockages over 22 cells (diodes among
+  them), and check_placement counts those outside the rows.
+- 1e273a4 removes the blockages again once the fillers are placed and
+  keeps their boxes in the block property roc_blockages, from which the
+  next stage's roc_clear_rows takes them. A probe on the routing stage's
+  database (fill-3: the two procedures with the router left out) placed
+  80,710 fillers in the window at x 400, y 1,600, as release 1.0's chip
+  has, left no blockage on the written database, and read the three
+  boxes back from the property.
+
+Cells and diodes placed in the band meanwhile stay. The change is an
+input of the post-route, ECO and hot-spot stages, so a build redoes
+those three and the run before the hot-spot stage.
+
+On the chip of 81d261a the release bars (release-t3, with signoff/pending
+emptied and the record of record-5) passed DRC without the kit's extra
+rules, with 39.83% active over the die and no density marker, and every
+other check but placement. hotspot-4 built the stages of 1e273a4 on a copy
+of that build: its sealed and final GDS are equal to signoff-17b's under
+strmcmp, and sign-off's placement check passes on its database
+(place-chk-1). The kit's extra DRC rules have not run on this GDS.

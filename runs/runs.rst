@@ -98,6 +98,17 @@ checks-12      0952308   project scripts     \-         \-         \-      \-   
 kit-liberty-3  0952308   kit's Liberty (d)   +0.116     0          0.052   \-        \-     \-               kit_liberty.rst
 bist-power-3   0952308   BIST power          \-         \-         \-      \-        \-     \-               bist_power.rst
 lvs-15         0952308   LVS in signoff-15   \-         \-         \-      \-        \-     20 items         flow_misses.rst
+signoff-16     af622ec   hot-spot stage      +0.279     0          0.101   0         \-     \-               flow_misses.rst
+release-t2     af622ec   release bars        +0.279     0          0.101   \-        2      \-               flow_misses.rst
+fill-1         (f)       fillers, active     \-         \-         \-      \-        \-     \-               flow_misses.rst
+fill-2         df3dc64   filler placement    \-         \-         \-      \-        \-     \-               flow_misses.rst
+signoff-17a    df3dc64   ECO stage (stop)    \-         \-         \-      \-        \-     \-               flow_misses.rst
+signoff-17b    81d261a   make signoff        +0.250     0          0.110   0         \-     \-               flow_misses.rst
+record-5       81d261a   record, 10 checks   +0.250     0          0.110   \-        \-     933,117 um2      flow_misses.rst
+fill-3         1e273a4   blockage property   \-         \-         \-      \-        \-     \-               flow_misses.rst
+release-t3     81d261a   release bars        +0.250     0          0.110   \-        0      39.83% active    flow_misses.rst
+hotspot-4      1e273a4   hot-spot stage      \-         \-         \-      \-        \-     GDS = 17b's      flow_misses.rst
+place-chk-1    1e273a4   placement check     \-         \-         \-      \-        \-     3 of 3 items     flow_misses.rst
 =============  ========  ==================  =========  =========  ======  ========  =====  ===============  =====================
 
 (a) A trial global route of the place-1 netlist, not of place-2.
@@ -123,6 +134,9 @@ checks-11 and bist-power-2: the same figures to the hundredth of a mW
 112.66 mW without the pads), the swapped virus case still fails, and a
 missing activity file fails.
 
+(f) klayout on two final GDS files: release 1.0's chip as a clean
+rebuild of f2df201 made it, and signoff-15's chip (0952308).
+
 signoff-15 is `make signoff` of 0952308 in a fresh clone with an empty
 build folder; its row gives sign-off's timing sessions and global
 route's overflow, and the runs below it the part of the command and of
@@ -130,6 +144,31 @@ the project's scripts that had ended when it was recorded (LVS had, as
 lvs-15, clean in 20 items; DRC had not). checks-12 is the project's scripts that `make signoff` runs
 beside the command on that chip, with the hot-spot comparison run by
 hand on the command's rail voltages.
+
+signoff-16 is `make signoff` of af622ec on signoff-15's build: the run
+before the hot-spot stage and the stage itself were redone, and the
+project's scripts beside the command gave the figures of checks-12.
+release-t2 is `make release` beside it, in a clone of af622ec with
+signoff/pending emptied; it failed drc (AFil.g2, active density 24.18%
+and 24.31% in two windows over the band above the row-axis SRAMs, 2
+markers) and record (852 excepted endpoints against 856 recorded), and
+passed every other check. signoff-16 was stopped once its DRC could
+only fail. fill-1 and fill-2 trace the density miss to the fillers that
+took the band's rows once its blockage was gone (runs/flow_misses.rst).
+signoff-17a is `make signoff` of df3dc64 on the same build, which stopped
+in the ECO stage; signoff-17b is `make signoff` of 81d261a there, which
+built the chip (setup +0.250 ns and hold +0.110 ns in sign-off's record,
+run on that chip as record-5) and whose whole command failed placement
+(22 cells under the blockages put back); fill-3 probes the procedures of
+1e273a4 on the routing stage's database. release-t3 is `make release` in
+a clone of 81d261a with signoff/pending emptied and record-5's
+signoff.csv, on signoff-17b's chip: it fails placement alone, and its
+DRC (without the kit's extra rules) reads 39.83% active with no density
+marker. hotspot-4 is `make hotspot` of 1e273a4 on a copy of signoff-17b's
+build, which redid the post-route, ECO and hot-spot stages and the run
+before the stage (16:29 to 18:01 UTC): its final and sealed GDS are equal
+to signoff-17b's under strmcmp, and place-chk-1 is `signoff run --only
+placement,design` on its database, which passes.
 
 Hold in the cts-1 row is the fast corner's before its own repair session;
 clock_tree.rst gives each session. The scan shift, four-state reset and

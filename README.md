@@ -11,7 +11,7 @@ The chip is one flat level, `roc_chip` (pad ring and core), in IHP SG13G2:
 a core clock of 133.33 MHz, twelve 256x16 candidate SRAMs, two 256x32 FIFO
 SRAMs and 100 pads on a die of 2692 um square.
 
-![routed chip after the hot-spot stage, design of e5932ae with the flow of 0952308, run signoff-15; release 1.0's chip was drawn from hotspot-2](runs/layout.png)
+![routed chip after the hot-spot stage, design of e5932ae with the flow of 1e273a4, run hotspot-4; release 1.0's chip was drawn from hotspot-2](runs/layout.png)
 
 The documents are in doc/: the specification (`doc/spec.rst`), the
 interface (`doc/interface.rst`), the integration notes
@@ -30,39 +30,32 @@ release` on the same build (run release-1, commit 5decd57, which is
 and nothing open. The RTL is frozen at commit afde3e9 (see the
 specification's RTL freeze section).
 
-Release 1.1 is in progress. Its design change gives each unit its own
-copy of the datapath reset and store clear registers, since the single
+Release 1.1 is not made. Its design change gives each unit its own copy
+of the datapath reset and store clear registers, since the single
 registers made the released chip miss setup by 0.089 ns when it is timed
 with the kit's current standard-cell Liberty (runs views-5 and
 kit-liberty-1, see the specification's changes after RTL freeze), and
-every repair step of the flow now reads that Liberty. The chip of this
-design, built by the flow from an empty build folder (run flow-kit-1),
-reads setup +0.146 ns and hold +0.094 ns with the kit's current Liberty
-and +0.299 ns and +0.115 ns with the flow's copy that sign-off reads (run
-kit-liberty-2). On that chip the whole sign-off command (run signoff-14)
-fails two checks that release 1.0's chip passes, antenna (one net into a
-hold buffer) and clocks (clock slew at the typical corner on two pins),
-and the project's clock tree check reads 0.630 ns of skew against the
-0.6 ns limit (run checks-11). These stood in signoff/pending until signoff-15.
-
-The three misses were read on that chip's databases (runs/flow_misses.rst),
-and 0952308 changes the flow at each cause: the hold buffer at the end of
-a 460 um wire found no room for a diode because the legalizer keeps the
-band above the row-axis SRAMs empty, so the post-route repairs remove the
-partial placement blockages before routing; the divided clock's reset
-synchronizer sat 360 um from its domain, so a synchronizer far from every
-register of its clock moves beside the nearest; and a clock branch wire
-went 2 mm round the column SRAM row, so a clock load whose span from its
-driver meets a macro moves to a net of the same tree level on its own
-side. `make signoff` of 0952308 from an empty build folder in a fresh
-clone (run signoff-15) built the chip in 2 hours 50 minutes. On it the
-command's antenna and clocks checks pass every item (each fails only on
-its stale pending row, which the commit after it removes), setup is
-+0.279 ns with the flow's Liberty and +0.116 ns with the kit's, hold
-+0.101 ns and +0.052 ns, the clock tree reads 2.710 ns of insertion and
-0.325 ns of skew, every hot spot is cleared, LVS is clean, and every
-project script that ran passes (checks-12, kit-liberty-3). Its DRC had
-not ended when this was written, and `make release` has not run: release
+every repair step of the flow now reads that Liberty. Three flow changes
+of 0952308 mend the misses of the first chip of that design (antenna,
+clock slew and skew, runs/flow_misses.rst), and the chip of 0952308
+(signoff-15) passed every check of the command that ended. The release
+bars on that chip (run release-t2) then failed DRC: two 800 um windows
+over the band above the row-axis SRAMs read 24.18% and 24.31% active
+against the 25% minimum, because fillers had taken the band's empty rows
+once 0952308 removed its placement blockage for the routing repairs, and
+the chip's active fill keeps clear of every cell. The flow of 1e273a4
+puts the blockages back for filler placement alone (df3dc64 and 81d261a
+were the steps to it). The chip of 1e273a4 (run hotspot-4, its
+post-route to hot-spot stages on a copy of the build) has a final GDS
+that strmcmp finds equal to that of 81d261a's chip (signoff-17b), on
+which the release bars (run release-t3) pass DRC without the kit's extra
+rules (active 39.83%, no density marker), LVS, the record of figures
+(record-5) and every other check but placement, which failed on the
+blockages that 81d261a left in its database; on 1e273a4's database
+placement passes (run place-chk-1). Sign-off reads setup +0.250 ns and
+hold +0.110 ns, and the static drop 0.540% on VDD and 0.415% on VSS. The
+whole command with the kit's extra DRC rules (about 4.3 hours) has not
+run on this chip, and `make release` has not passed on it, so release
 1.1 is not made (see Release 1.1 and Open items).
 
 On release 1.0's chip the hot-spot stage (`make hotspot`) adds 100 TopMetal1 and TopMetal2
@@ -82,7 +75,10 @@ core after routing (the limit is 52%).
 
 Each figure names the commit of the RTL it was measured on, the commit
 of the flow and bench where it matters, and the run (see runs/runs.rst).
-Rows naming 0952308 are of the chip that `make signoff` of that commit
+Rows naming 1e273a4 are of the chip of that flow (run hotspot-4, design
+of e5932ae), whose final GDS equals that of 81d261a's chip (signoff-17b),
+measured by the release bars on that GDS (release-t3) and by sign-off's
+placement check on 1e273a4's database (place-chk-1). Rows naming 0952308 are of the chip that `make signoff` of that commit
 built from an empty build folder (run signoff-15, design of e5932ae with
 the flow changes of 0952308), measured by the part of the whole command
 and of the project's scripts that had ended when this was written; rows
@@ -103,23 +99,24 @@ estimates.
 | cells, synthesis | about 31,000 (early estimate), ceiling 62,000 | 56,851 with the signal pads (release 1.0: 56,761 standard cells, 56,833 with the pads), planned size corrected in the specification | e5932ae, record-4; afde3e9, size-1 |
 | outline, die area (goal at RTL freeze) | <= 7,250,000 um2 | 7,246,864 um2 (2,692 um square) | afde3e9, signoff-11 |
 | core utilization after routing | <= 52% | 34.3% (cells and SRAMs) | afde3e9, signoff-11 |
-| setup, every mode, slow corner with OCV | >= 0 | +0.279 ns (func and bist), +2.384 ns (shift); flow-kit-1's chip +0.299 ns; release 1.0: +0.070 ns | 0952308, signoff-15 |
+| setup, every mode, slow corner with OCV | >= 0 | +0.250 ns, the worst of every mode; signoff-15's chip +0.279 ns (func and bist), +2.384 ns (shift); flow-kit-1's chip +0.299 ns; release 1.0: +0.070 ns | 1e273a4, release-t3 and record-5; 0952308, signoff-15 |
 | setup with the kit's current standard-cell Liberty, slow corner | >= 0 | +0.116 ns (func and bist), +2.367 ns (shift); release 1.0's chip: -0.089 ns | 0952308, kit-liberty-3; f2df201, kit-liberty-1 |
-| hold, every mode, slow and fast | >= 0 | +0.101 ns (fast corner, func and bist), +0.137 ns (shift) | 0952308, signoff-15 |
+| hold, every mode, slow and fast | >= 0 | +0.110 ns, the worst of every mode and corner; signoff-15's chip +0.101 ns (fast corner, func and bist), +0.137 ns (shift) | 1e273a4, release-t3 and record-5; 0952308, signoff-15 |
 | hold with the kit's current standard-cell Liberty | >= 0 | +0.052 ns (fast corner, func and bist), +0.108 ns (shift), +0.317 ns at the slow corner | 0952308, kit-liberty-3 |
 | slew, capacitance and fanout | Liberty and SDC limits | met in every mode and corner, clock slew within 150 ps at the typical corner (flow-kit-1's chip: 188.84 ps on two clock pins) | 0952308, signoff-15 |
 | clock insertion from the pad, routed | <= 3.5 ns | 2.710 ns (3.057 ns before the hot-spot stage); release 1.0: 2.802 ns | 0952308, checks-12 |
 | clock skew, routed | <= 0.6 ns | 0.325 ns (0.669 ns before the hot-spot stage); flow-kit-1's chip missed with 0.630 ns; release 1.0: 0.371 ns | 0952308, checks-12 |
-| static IR drop per rail at the virus load | <= 1.6% | VDD 0.540% (6.48 mV), VSS 0.413% (4.95 mV); 0.649% and 0.501% before the stage | 0952308, signoff-15 |
-| the same at 1.25 times the virus load | <= 2% | VDD 0.675%, VSS 0.516% (static drop scales with the load current) | 0952308, signoff-15 |
+| static IR drop per rail at the virus load | <= 1.6% | VDD 0.540% (6.48 mV), VSS 0.415% (4.98 mV), the project's IR script on the release bars' rail voltages; signoff-15's chip 0.540% and 0.413%, 0.649% and 0.501% before the stage | 1e273a4, release-t3; 0952308, signoff-15 |
+| the same at 1.25 times the virus load | <= 2% | VDD 0.675%, VSS 0.519% (static drop scales with the load current) | 1e273a4, release-t3 |
 | IR hot spots cleared | every tile at or above 90% of the old worst falls below it, no other rises | 68 of 68 on VDD, 63 of 63 on VSS, none new | 0952308, signoff-15 (compared by hand with the project's script, checks-12) |
 | BIST power against the virus, without the pads | the IR sign-off stands on the virus | the BIST draws 21.7% more (112.62 against 92.51 mW); drop at 1.25 times the BIST load scaled to 0.822% VDD, 0.628% VSS | 0952308, bist-power-3 (flow-kit-1's chip 21.6%, bist-power-2; release 1.0's chip 21.6%, bist-power-1) |
 | virus power above the sustained workload, total | virus > workload | +8.01 mW (118.67 against 110.67 mW) | 0952308, checks-12 |
 | the same without the pads | virus > workload | +1.84 mW (92.51 against 90.67 mW) | 0952308, checks-12 |
 | scan shift through every chain | 16 chains pass | 16 of 16, 6,778 flops, routed netlist | 0952308, checks-12 |
 | no unknown control output after reset | none | none | 0952308, checks-12 |
-| LVS of the GDS | clean | clean, 20 items | 0952308, signoff-15; 15e430d, signoff-12 |
+| LVS of the GDS | clean | clean, 20 items | 1e273a4, release-t3; 0952308, signoff-15; 15e430d, signoff-12 |
 | DRC of the GDS | clean | clean, every deck with the kit's extra rules (1,207 Pad.fR markers of the kit's bond pads, which sign-off does not count); density: active 39.79% | afde3e9, eb04933, signoff-11; 15e430d, signoff-12 |
+| DRC and density of 1e273a4's GDS | clean | clean without the kit's extra rules, which have not run on it: active 39.83%, no density marker (signoff-16's chip of 0952308 failed AFil.g2 at 24.18% and 24.31%, release-t2) | 1e273a4, release-t3 |
 | memory BIST through the downlink, final netlist | every SRAM passes | all 14 SRAMs pass both tests, zero-delay simulation of the routed netlist; sign-off's gate-level runs pass too | e5932ae, views-6 and signoff-14 |
 | whole sign-off command, every mode and corner | SIGNOFF PASS | SIGNOFF PASS with 31 checks on the clean build of release 1.0; the same on hotspot-2 (signoff-11) | afde3e9, 15e430d, signoff-12 |
 | release bars (`signoff run --release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS, 31 checks, signoff/pending empty, on the clean build of signoff-12 | afde3e9, 5decd57, release-1 |
@@ -184,9 +181,10 @@ Sizing section), `make size-buffers` (buffers at each flow stage), and
 against the virus's, runs/bist_power.rst).
 
 runs/signoff.csv is the sign-off command's record of the main figures,
-written by `signoff run signoff/roc_chip.toml --record` (run record-4,
-for the chip of flow-kit-1 after the hot-spot stage; record-3 was release
-1.0's) and committed as written. The command's
+written by `signoff run signoff/roc_chip.toml --record` (run record-5,
+on the chip of signoff-17b after the hot-spot stage, whose GDS equals
+that of 1e273a4; record-4 was flow-kit-1's and record-3 release 1.0's)
+and committed as written. The command's
 `record` check holds every whole run within 2% of it, so a change that
 moves those figures is recorded again in the same commit.
 
@@ -382,20 +380,27 @@ What changed since release 1.0, and why:
 | partial placement blockages removed before the post-route repairs route | 0952308 | a diode could not land near a gate at the band's edge (antenna miss of signoff-14) |
 | reset synchronizers moved beside their clock domain after global placement | 0952308 | clock slew 188.84 ps on the divided clock's synchronizer (signoff-14) |
 | clock loads whose span meets a macro moved to a same-level net on their side | 0952308 | a 2 mm clock detour round the column SRAM row, skew 0.630 ns (checks-11) |
+| the partial placement blockages come out with the fillers at the start of the post-route, ECO and hot-spot stages (roc_clear_rows), are there again for filler placement alone, and their boxes are kept in a block property | df3dc64, 81d261a, 1e273a4 | with 0952308 fillers took the empty rows of the band above the row-axis SRAMs, where the active fill had gone, and two windows read 24.18% and 24.31% active against 25% (release-t2); df3dc64 left the blockages over cells placed in the band, which failed the ECO stage's placement check (signoff-17a), and 81d261a failed sign-off's (signoff-17b) |
 
 | Step | Commit | Run | Result |
 |---|---|---|---|
 | flow to the final chip from an empty build folder, fresh clone (8 threads) | 0952308 | signoff-15 | 08:30 to 11:19 UTC on 2026-12-25, 2 hours 50 minutes; global route with no overflow |
-| whole command, with the kit's extra DRC rules | 0952308 | signoff-15 | every check that had ended, LVS among them (20 items), passes its items but for the stale pending rows of antenna and clocks; DRC had not ended when this was written |
+| whole command, with the kit's extra DRC rules | 0952308 | signoff-15 | every check that had ended, LVS among them (20 items), passes its items but for the stale pending rows of antenna and clocks; DRC had not ended |
 | project scripts beside the command | 0952308 | checks-12 | reset, clock tree, scan, virus power and their failing cases pass; the hot-spot comparison passes by hand |
 | timing with the kit's current Liberty | 0952308 | kit-liberty-3 | setup +0.116 ns, hold +0.052 ns, no endpoint fails |
-| IR comparison, maps and views after the command, release bars | | | not run |
+| `make signoff` on that build, after the stale pending rows went | af622ec | signoff-16 | the run before the hot-spot stage and the stage redone; the project's scripts gave checks-12's figures; stopped once DRC could only fail |
+| release bars beside it, signoff/pending emptied | af622ec | release-t2 | SIGNOFF FAIL: drc (AFil.g2, 24.18% and 24.31% active in two windows over the band) and record (852 excepted endpoints against 856); every other check passes |
+| `make signoff` with the blockages back before the fillers | df3dc64 | signoff-17a | stopped in the ECO stage at its placement check |
+| `make signoff` with roc_clear_rows | 81d261a | signoff-17b | post-route to hot-spot stage from 14:49 to 16:16 UTC; the command failed placement (22 cells under the blockages put back); the record of its figures is record-5 |
+| the same stages on a copy of that build | 1e273a4 | hotspot-4 | 16:29 to 18:01 UTC; 92 straps (14 cut back), 5,938 via stacks, 37 clock buffers moved; final GDS equal to signoff-17b's (strmcmp) |
+| release bars on signoff-17b's chip, signoff/pending emptied, record-5's signoff.csv | 81d261a | release-t3 | SIGNOFF FAIL on placement alone (the blockages of 81d261a); drc (without the extra rules, active 39.83%), lvs (20 items), record (18 items) and 26 other checks pass |
+| placement check on 1e273a4's chip | 1e273a4 | place-chk-1 | placement 3 of 3 and design 14 of 14 pass |
+| release bars, project scripts, IR maps and views on 1e273a4's chip | 1e273a4 | | started at 18:01 UTC; not ended when this was written, so no result is recorded |
 
-A whole `make signoff` has not ended on this commit. The commit after it
-removes the stale pending rows; since signoff/pending is an input of the
-run before the hot-spot stage, `make signoff` of that commit on the same
-build redoes the before run and the hot-spot stage (kept stages for the
-rest), then the whole command and the scripts.
+The steps after signoff-15 ran on its build, where the stages up to the
+GDS of the routing stage are kept, since their inputs are the same in
+every later commit. No whole `make signoff` has ended on a commit of
+release 1.1, and `make release` has not passed.
 
 ## Open items
 
@@ -404,11 +409,24 @@ chip of flow-kit-1 it failed antenna and clocks (run signoff-14); on the
 chip of signoff-15 (0952308) both pass every item, and their pending rows
 are removed. The other rows of signoff/pending are the project's own,
 each with its figure and cause. The release bars of 5decd57 ran with the
-file empty.
+file empty. The rows of signoff/pending were last written for the chip of
+signoff-15 and are left as they are until the whole command has run on
+the chip of 1e273a4, because the file is an input of the run before the
+hot-spot stage: a change to it makes the next `make signoff` on this
+build redo that run and the stage.
 
-- Release 1.1 is not made: the whole command on the chip of signoff-15
-  had not ended its DRC, the IR maps and hand-off views of that
-  chip were not built, and `make release` has not run.
+- Release 1.1 is not made. The chip of 1e273a4 has the GDS of
+  signoff-17b's chip, on which every check of the release bars passed but
+  placement, which passes on 1e273a4's database; its project scripts,
+  IR maps, views and timing with the kit's Liberty were started but had
+  not ended when this was written (the scripts on signoff-17b's chip were
+  stopped before they ended). The whole command with the kit's extra DRC rules (about 4.3 hours) has
+  not run on it, and `make release` has not passed on it.
+- The band above the row-axis SRAMs and the channel mouths now hold
+  cells that the post-route repairs and the antenna rounds placed there
+  (22 under those blockages on signoff-17b's chip, diodes among them),
+  since the blockages are out while those stages legalize; release 1.0's
+  chip had none in the band.
 - The clock skew of signoff-15's chip (0.325 ns) rests on the hot-spot
   stage: before it the tree read 0.669 ns, over the limit, because one
   branch at the fifth level of the tree still crossed the column SRAM row
