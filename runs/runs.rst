@@ -109,6 +109,7 @@ fill-3         1e273a4   blockage property   \-         \-         \-      \-   
 release-t3     81d261a   release bars        +0.250     0          0.110   \-        0      39.83% active    flow_misses.rst
 hotspot-4      1e273a4   hot-spot stage      \-         \-         \-      \-        \-     GDS = 17b's      flow_misses.rst
 place-chk-1    1e273a4   placement check     \-         \-         \-      \-        \-     3 of 3 items     flow_misses.rst
+checks-13      1e273a4   project scripts     \-         \-         \-      \-        \-     0.310 ns skew    runs.rst
 =============  ========  ==================  =========  =========  ======  ========  =====  ===============  =====================
 
 (a) A trial global route of the place-1 netlist, not of place-2.
@@ -169,6 +170,13 @@ build, which redid the post-route, ECO and hot-spot stages and the run
 before the stage (16:29 to 18:01 UTC): its final and sealed GDS are equal
 to signoff-17b's under strmcmp, and place-chk-1 is `signoff run --only
 placement,design` on its database, which passes.
+checks-13 is the project's scripts that `make signoff` runs beside the
+command, run by hand on hotspot-4's chip: reset, clock tree (insertion
+2.693 ns, skew 0.310 ns), scan (16 of 16 chains, 6,778 flops), virus
+power (118.67 against 110.66 mW, 92.51 against 90.67 mW without the
+pads) and the hot-spot comparison's failing cases pass, with every
+failing case failing; the BIST simulation's failing case had not ended
+when this was recorded.
 
 Hold in the cts-1 row is the fast corner's before its own repair session;
 clock_tree.rst gives each session. The scan shift, four-state reset and

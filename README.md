@@ -53,7 +53,9 @@ rules (active 39.83%, no density marker), LVS, the record of figures
 (record-5) and every other check but placement, which failed on the
 blockages that 81d261a left in its database; on 1e273a4's database
 placement passes (run place-chk-1). Sign-off reads setup +0.250 ns and
-hold +0.110 ns, and the static drop 0.540% on VDD and 0.415% on VSS. The
+hold +0.110 ns, and the static drop 0.540% on VDD and 0.415% on VSS; the
+project's scripts read skew 0.310 ns, 16 of 16 scan chains and the virus
++2.0% over the workload without the pads (run checks-13). The
 whole command with the kit's extra DRC rules (about 4.3 hours) has not
 run on this chip, and `make release` has not passed on it, so release
 1.1 is not made (see Release 1.1 and Open items).
@@ -104,16 +106,16 @@ estimates.
 | hold, every mode, slow and fast | >= 0 | +0.110 ns, the worst of every mode and corner; signoff-15's chip +0.101 ns (fast corner, func and bist), +0.137 ns (shift) | 1e273a4, release-t3 and record-5; 0952308, signoff-15 |
 | hold with the kit's current standard-cell Liberty | >= 0 | +0.052 ns (fast corner, func and bist), +0.108 ns (shift), +0.317 ns at the slow corner | 0952308, kit-liberty-3 |
 | slew, capacitance and fanout | Liberty and SDC limits | met in every mode and corner, clock slew within 150 ps at the typical corner (flow-kit-1's chip: 188.84 ps on two clock pins) | 0952308, signoff-15 |
-| clock insertion from the pad, routed | <= 3.5 ns | 2.710 ns (3.057 ns before the hot-spot stage); release 1.0: 2.802 ns | 0952308, checks-12 |
-| clock skew, routed | <= 0.6 ns | 0.325 ns (0.669 ns before the hot-spot stage); flow-kit-1's chip missed with 0.630 ns; release 1.0: 0.371 ns | 0952308, checks-12 |
+| clock insertion from the pad, routed | <= 3.5 ns | 2.693 ns; signoff-15's chip 2.710 ns (3.057 ns before the hot-spot stage); release 1.0: 2.802 ns | 1e273a4, checks-13; 0952308, checks-12 |
+| clock skew, routed | <= 0.6 ns | 0.310 ns; signoff-15's chip 0.325 ns (0.669 ns before the hot-spot stage); flow-kit-1's chip missed with 0.630 ns; release 1.0: 0.371 ns | 1e273a4, checks-13; 0952308, checks-12 |
 | static IR drop per rail at the virus load | <= 1.6% | VDD 0.540% (6.48 mV), VSS 0.415% (4.98 mV), the project's IR script on the release bars' rail voltages; signoff-15's chip 0.540% and 0.413%, 0.649% and 0.501% before the stage | 1e273a4, release-t3; 0952308, signoff-15 |
 | the same at 1.25 times the virus load | <= 2% | VDD 0.675%, VSS 0.519% (static drop scales with the load current) | 1e273a4, release-t3 |
 | IR hot spots cleared | every tile at or above 90% of the old worst falls below it, no other rises | 68 of 68 on VDD, 63 of 63 on VSS, none new | 0952308, signoff-15 (compared by hand with the project's script, checks-12) |
 | BIST power against the virus, without the pads | the IR sign-off stands on the virus | the BIST draws 21.7% more (112.62 against 92.51 mW); drop at 1.25 times the BIST load scaled to 0.822% VDD, 0.628% VSS | 0952308, bist-power-3 (flow-kit-1's chip 21.6%, bist-power-2; release 1.0's chip 21.6%, bist-power-1) |
-| virus power above the sustained workload, total | virus > workload | +8.01 mW (118.67 against 110.67 mW) | 0952308, checks-12 |
-| the same without the pads | virus > workload | +1.84 mW (92.51 against 90.67 mW) | 0952308, checks-12 |
-| scan shift through every chain | 16 chains pass | 16 of 16, 6,778 flops, routed netlist | 0952308, checks-12 |
-| no unknown control output after reset | none | none | 0952308, checks-12 |
+| virus power above the sustained workload, total | virus > workload | +8.01 mW (118.67 against 110.66 mW) | 1e273a4, checks-13 |
+| the same without the pads | virus > workload | +1.84 mW (92.51 against 90.67 mW) | 1e273a4, checks-13 |
+| scan shift through every chain | 16 chains pass | 16 of 16, 6,778 flops, routed netlist | 1e273a4, checks-13 |
+| no unknown control output after reset | none | none | 1e273a4, checks-13 |
 | LVS of the GDS | clean | clean, 20 items | 1e273a4, release-t3; 0952308, signoff-15; 15e430d, signoff-12 |
 | DRC of the GDS | clean | clean, every deck with the kit's extra rules (1,207 Pad.fR markers of the kit's bond pads, which sign-off does not count); density: active 39.79% | afde3e9, eb04933, signoff-11; 15e430d, signoff-12 |
 | DRC and density of 1e273a4's GDS | clean | clean without the kit's extra rules, which have not run on it: active 39.83%, no density marker (signoff-16's chip of 0952308 failed AFil.g2 at 24.18% and 24.31%, release-t2) | 1e273a4, release-t3 |
@@ -395,7 +397,8 @@ What changed since release 1.0, and why:
 | the same stages on a copy of that build | 1e273a4 | hotspot-4 | 16:29 to 18:01 UTC; 92 straps (14 cut back), 5,938 via stacks, 37 clock buffers moved; final GDS equal to signoff-17b's (strmcmp) |
 | release bars on signoff-17b's chip, signoff/pending emptied, record-5's signoff.csv | 81d261a | release-t3 | SIGNOFF FAIL on placement alone (the blockages of 81d261a); drc (without the extra rules, active 39.83%), lvs (20 items), record (18 items) and 26 other checks pass |
 | placement check on 1e273a4's chip | 1e273a4 | place-chk-1 | placement 3 of 3 and design 14 of 14 pass |
-| release bars, project scripts, IR maps and views on 1e273a4's chip | 1e273a4 | | started at 18:01 UTC; not ended when this was written, so no result is recorded |
+| project scripts beside the command, on 1e273a4's chip | 1e273a4 | checks-13 | reset, clock tree (insertion 2.693 ns, skew 0.310 ns), scan (16 of 16), virus power (+2.0% without the pads) and the hot-spot comparison's failing cases pass, each failing case failing; the BIST simulation's failing case had not ended when this was written |
+| release bars, IR comparison, maps and views on 1e273a4's chip | 1e273a4 | | started at 18:01 UTC; not ended when this was written, so no result is recorded |
 
 The steps after signoff-15 ran on its build, where the stages up to the
 GDS of the routing stage are kept, since their inputs are the same in
@@ -417,7 +420,8 @@ build redo that run and the stage.
 
 - Release 1.1 is not made. The chip of 1e273a4 has the GDS of
   signoff-17b's chip, on which every check of the release bars passed but
-  placement, which passes on 1e273a4's database; its project scripts,
+  placement, which passes on 1e273a4's database, and the project's
+  scripts that ended on it pass (checks-13). Its BIST simulation case,
   IR maps, views and timing with the kit's Liberty were started but had
   not ended when this was written (the scripts on signoff-17b's chip were
   stopped before they ended). The whole command with the kit's extra DRC rules (about 4.3 hours) has
