@@ -110,6 +110,7 @@ release-t3     81d261a   release bars        +0.250     0          0.110   \-   
 hotspot-4      1e273a4   hot-spot stage      \-         \-         \-      \-        \-     GDS = 17b's      flow_misses.rst
 place-chk-1    1e273a4   placement check     \-         \-         \-      \-        \-     3 of 3 items     flow_misses.rst
 checks-13      1e273a4   project scripts     \-         \-         \-      \-        \-     0.310 ns skew    runs.rst
+release-t4     1e273a4   release bars        +0.250     0          0.110   \-        0      30 checks        runs.rst
 =============  ========  ==================  =========  =========  ======  ========  =====  ===============  =====================
 
 (a) A trial global route of the place-1 netlist, not of place-2.
@@ -177,6 +178,10 @@ power (118.67 against 110.66 mW, 92.51 against 90.67 mW without the
 pads) and the hot-spot comparison's failing cases pass, with every
 failing case failing; the BIST simulation's failing case had not ended
 when this was recorded.
+release-t4 is `make release` on hotspot-4's chip in a clone of 1e273a4
+with signoff/pending emptied and record-5's signoff.csv: SIGNOFF PASS
+with 30 checks and nothing open (the kit's extra DRC rules are left out
+at this size, and the whole command has not run on this chip).
 
 Hold in the cts-1 row is the fast corner's before its own repair session;
 clock_tree.rst gives each session. The scan shift, four-state reset and

@@ -398,7 +398,8 @@ What changed since release 1.0, and why:
 | release bars on signoff-17b's chip, signoff/pending emptied, record-5's signoff.csv | 81d261a | release-t3 | SIGNOFF FAIL on placement alone (the blockages of 81d261a); drc (without the extra rules, active 39.83%), lvs (20 items), record (18 items) and 26 other checks pass |
 | placement check on 1e273a4's chip | 1e273a4 | place-chk-1 | placement 3 of 3 and design 14 of 14 pass |
 | project scripts beside the command, on 1e273a4's chip | 1e273a4 | checks-13 | reset, clock tree (insertion 2.693 ns, skew 0.310 ns), scan (16 of 16), virus power (+2.0% without the pads) and the hot-spot comparison's failing cases pass, each failing case failing; the BIST simulation's failing case had not ended when this was written |
-| release bars, IR comparison, maps and views on 1e273a4's chip | 1e273a4 | | started at 18:01 UTC; not ended when this was written, so no result is recorded |
+| release bars on 1e273a4's chip, in a clone of 1e273a4 with signoff/pending emptied and record-5's signoff.csv | 1e273a4 | release-t4 | SIGNOFF PASS, 30 checks, nothing open, 18:01 to 18:33 UTC; the kit's extra DRC rules are left out at this size |
+| IR comparison, maps and views on 1e273a4's chip | 1e273a4 | | started at 18:10 UTC; not ended when this was written, so no result is recorded |
 
 The steps after signoff-15 ran on its build, where the stages up to the
 GDS of the routing stage are kept, since their inputs are the same in
