@@ -18,12 +18,26 @@ foreach {side check} {max setup min hold} {
 }
 
 # the violator report is written first, because the fanout count alone
-# stops the timer with a segmentation fault (in CheckFanouts)
-report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $reports/electrical.rpt
-puts $summary "max_slew violations [sta::max_slew_violation_count]"
-puts $summary "max_capacitance violations [sta::max_capacitance_violation_count]"
-puts $summary "max_fanout violations [sta::max_fanout_violation_count]"
+# stops the timer with a segmentation fault (in CheckFanouts). It opens
+# with a line naming its mode and corner, and says so where no pin
+# violates, so that a report without violators is not an empty file
+# (release 1.1's chip has none at the fast corner, run views-8).
+set electrical [open $reports/electrical.rpt w]
+puts $electrical "slew, capacitance and fanout violators, mode $::env(ROC_MODE), corner $::env(ROC_CORNER)"
+close $electrical
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 >> $reports/electrical.rpt
+set counts {}
+foreach kind {max_slew max_capacitance max_fanout} {
+    set count [sta::${kind}_violation_count]
+    puts $summary "$kind violations $count"
+    lappend counts $count
+}
 close $summary
+if {[tcl::mathop::+ {*}$counts] == 0} {
+    set electrical [open $reports/electrical.rpt a]
+    puts $electrical "no pin violates a slew, capacitance or fanout limit"
+    close $electrical
+}
 
 # worst paths of each group
 report_checks -path_delay max -group_path_count 3 -sort_by_slack -format full_clock_expanded \
