@@ -206,3 +206,36 @@ VSS   4.95 mV, 0.413%  6.03 mV, 0.502%   7.53 mV, 0.628%   2%
 
 The failing case was not run on this build. The caveat above on the
 spread of the BIST's current holds here too.
+
+bist-power-4 (the chip of 1e273a4)
+----------------------------------
+
+`make bist-power bist-power-cases` of 2a08d7d in a clone with a build
+folder of its own, with POWER_ODB and POWER_SPEF set to the final
+database and extracted parasitics of hotspot-4's chip (the chip of
+1e273a4, whose flow inputs 2a08d7d keeps), 19:02 to 19:16 UTC on
+2026-12-25, beside the whole command of signoff-18::
+
+  bist_power: bist window 1    118.04 mW total,   112.61 mW without pads, 100.0% of pins annotated
+  bist_power: bist window 2    118.00 mW total,   112.61 mW without pads, 100.0% of pins annotated
+  bist_power: bist whole run   102.19 mW total,    93.01 mW without pads, 100.0% of pins annotated
+  bist_power: virus run        118.67 mW total,    92.51 mW without pads, 100.0% of pins annotated
+  bist_power: total: bist window 1 118.04 mW against virus 118.67 mW, virus larger by 0.63 mW (0.5%)
+  bist_power: without pads: bist window 1 112.61 mW against virus 92.51 mW, bist larger by 20.10 mW (21.7%)
+  bist_power: core load of bist window 1 is 1.2173 times the virus's
+
+The failing case failed as it should (``saif_window: FAIL no BIST
+window``). The BIST is the larger load without the pads, by 21.7%, and
+the virus the larger with them, by 0.5%.
+
+Scaled from this chip's own drop at the virus load (signoff-18) by the
+core power ratio:
+
+====  ===============  ================  ================  =====
+Rail  Virus load       BIST load         1.25 x BIST load  Limit
+====  ===============  ================  ================  =====
+VDD   6.48 mV, 0.540%  7.89 mV, 0.657%   9.86 mV, 0.822%   2%
+VSS   4.98 mV, 0.415%  6.06 mV, 0.505%   7.58 mV, 0.631%   2%
+====  ===============  ================  ================  =====
+
+The caveat above on the spread of the BIST's current holds here too.

@@ -236,3 +236,38 @@ are clock tree buffers near the ghost resolver, as before.
 
 The table of spots, written by `make check-hotspots` on that build, is
 runs/ir_hotspots_table_flowkit1.rst.
+
+hotspot-4 and signoff-18 (the chip of release 1.1)
+--------------------------------------------------
+
+The hot-spot stage of 1e273a4 (run hotspot-4) ran on that build's ECO
+stage chip, after its own before run (build/signoff-ir-before, 118.11 mW
+at the virus load), with the same definition of a hot spot. It found 68
+VDD and 63 VSS hot tiles, added 92 straps (14 cut back, none left out),
+5,938 via stacks and 526 TopVia1 arrays, and moved 37 of 43 clock
+buffers. The whole command's drop analysis after it (run signoff-18)
+and `make check-hotspots` in the same `make signoff` give:
+
+=====  =============  =============  ============  ===============
+Rail   Before (mV)    After (mV)     After (%)     At 1.25 x load
+=====  =============  =============  ============  ===============
+VDD    7.79           6.48           0.540%        0.675%
+VSS    6.01           4.98           0.415%        0.519%
+=====  =============  =============  ============  ===============
+
+Every hot spot is cleared (68 of 68 on VDD, 63 of 63 on VSS) and no
+other tile reaches 90% of its rail's worst pin before the stage. The
+worst VDD pin after the stage is a clock tree leaf buffer
+(clkbuf_leaf_595_clk_trunk_6_regs at 1,588 um, 1,179 um); release 1.0's
+chip read 6.51 and 4.95 mV.
+
+.. figure:: ir_map_VDD_release11_before.png
+
+   VDD drop of the chip of release 1.1 before the stage.
+
+.. figure:: ir_map_VDD_release11_after.png
+
+   VDD drop after the stage (signoff-18), on the same scale.
+
+The table of spots, written by `make check-hotspots` on that build, is
+runs/ir_hotspots_table_release11.rst.

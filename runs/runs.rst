@@ -111,6 +111,16 @@ hotspot-4      1e273a4   hot-spot stage      \-         \-         \-      \-   
 place-chk-1    1e273a4   placement check     \-         \-         \-      \-        \-     3 of 3 items     flow_misses.rst
 checks-13      1e273a4   project scripts     \-         \-         \-      \-        \-     0.310 ns skew    runs.rst
 release-t4     1e273a4   release bars        +0.250     0          0.110   \-        0      30 checks        runs.rst
+signoff-18     2a08d7d   whole make signoff  +0.250     0          0.110   \-        0      30 checks        release_1_1.rst
+checks-14      2a08d7d   project scripts     \-         \-         \-      \-        \-     0.310 ns skew    release_1_1.rst
+views-8        2a08d7d   IR, maps, views     \-         \-         \-      \-        \-     views check      release_1_1.rst
+bist-power-4   2a08d7d   BIST power          \-         \-         \-      \-        \-     \-               bist_power.rst
+release-2      (h)       release bars        +0.250     0          0.110   \-        0      30 checks        release_1_1.rst
+views-9        a72ad1c   IR, maps, views     +0.250     0          0.110   \-        \-     \-               release_1_1.rst
+release-3      c95167a   release bars        +0.250     0          0.110   \-        0      30 checks        release_1_1.rst
+lock-2         c95167a   lock                \-         \-         \-      \-        \-     3 of 3 items     release_1_1.rst
+rebuild-1      (i)       flow, empty build   \-         \-         \-      0         \-     GDS = 18's       release_1_1.rst
+band-cells-1   2a08d7d   blockage boxes      \-         \-         \-      \-        \-     22 cells         release_1_1.rst
 =============  ========  ==================  =========  =========  ======  ========  =====  ===============  =====================
 
 (a) A trial global route of the place-1 netlist, not of place-2.
@@ -138,6 +148,14 @@ missing activity file fails.
 
 (f) klayout on two final GDS files: release 1.0's chip as a clean
 rebuild of f2df201 made it, and signoff-15's chip (0952308).
+
+(h) 96197bf is 2a08d7d with signoff/pending emptied, a commit made for
+release-2 in a clone and never landed; the release commit c95167a is the
+same with the views' report mended (a72ad1c).
+
+(i) 2a08d7d with the changes to flow/clock_rows.tcl,
+flow/clock_trunk.tcl and flow/route_changes.tcl that the commit after
+the release lands (committed as d0c29fa in the run's clone).
 
 signoff-15 is `make signoff` of 0952308 in a fresh clone with an empty
 build folder; its row gives sign-off's timing sessions and global
@@ -182,6 +200,22 @@ release-t4 is `make release` on hotspot-4's chip in a clone of 1e273a4
 with signoff/pending emptied and record-5's signoff.csv: SIGNOFF PASS
 with 30 checks and nothing open (the kit's extra DRC rules are left out
 at this size, and the whole command has not run on this chip).
+signoff-18 is `make signoff` of 2a08d7d on hotspot-4's build, every
+stage kept: the whole command passed with 30 checks, DRC with the kit's
+extra rules among them (18:57 to 23:13 UTC), and every project script
+beside it (checks-14, the figures of checks-13). Of the steps after it
+(views-8), the IR limit, the hot-spot comparison, the IR maps and the
+BIST on the final netlist passed, and the views' check failed on six
+empty electrical reports of the fast corner, so `make signoff` failed.
+views-9 is the same steps after a72ad1c mended the report. release-2 is
+`make release` in a clone of 96197bf (h); release-3 is `make release` of
+the release commit c95167a on the same build, and lock-2 the lock
+compared for it. rebuild-1 is the flow from an empty build folder in a
+fresh clone of 2a08d7d with the flow changes of the commit after the
+release, whose final GDS strmcmp finds equal to the chip of signoff-18.
+band-cells-1 counts the cells
+that reach into the boxes of the partial placement blockages on that
+chip.
 
 Hold in the cts-1 row is the fast corner's before its own repair session;
 clock_tree.rst gives each session. The scan shift, four-state reset and
