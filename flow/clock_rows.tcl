@@ -17,8 +17,19 @@ proc ::roc_pin_centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# whether the box spanned by two points meets a macro other than the
-# load's own instance
+# the macros of the block
+proc ::roc_macros {block} {
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    return $macros
+}
+
+# whether the box spanned by two points, in database units, meets a macro
+# other than the given instance
 proc ::roc_span_meets_macro {macros x0 y0 x1 y1 {own NULL}} {
     foreach macro $macros {
         if {$macro eq $own} {
@@ -66,12 +77,7 @@ proc ::roc_clock_depths {block roots} {
 proc ::roc_clock_rows {block roots fanout_limit reach_um} {
     set dbu [$block getDbUnitsPerMicron]
     set reach [expr {$reach_um * $dbu}]
-    set macros {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            lappend macros $inst
-        }
-    }
+    set macros [::roc_macros $block]
     set depths [::roc_clock_depths $block $roots]
 
     # nets of each root and depth, with their drivers' places and loads

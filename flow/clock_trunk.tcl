@@ -149,19 +149,8 @@ global_connect
 # straps with the least resistance. The segment that passes the north fifo
 # bank keeps the default rule, because it runs in the narrow margin between
 # the bank and the east pads.
-proc crosses_macro {x0 y0 x1 y1} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        set box [$inst getBBox]
-        if {min($x0, $x1) < [um [$box xMax]] && max($x0, $x1) > [um [$box xMin]] &&
-            min($y0, $y1) < [um [$box yMax]] && max($y0, $y1) > [um [$box yMin]]} {
-            return 1
-        }
-    }
-    return 0
-}
+source [file join [file dirname [info script]] clock_rows.tcl]
+set macros [::roc_macros $block]
 
 create_ndr -name clock_trunk -width {Metal4 0.4 Metal5 0.4} -spacing {Metal4 0.42 Metal5 0.42}
 set index 0
@@ -170,7 +159,7 @@ foreach net $::clock_trunk_nets {
     if {$index >= 1 && $index < [llength $places]} {
         lassign [lindex $places [expr {$index - 1}]] x0 y0
         lassign [lindex $places $index] x1 y1
-        set crossing [crosses_macro $x0 $y0 $x1 $y1]
+        set crossing [::roc_span_meets_macro $macros [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
     }
     if {!$crossing} {
         assign_ndr -ndr clock_trunk -net $net

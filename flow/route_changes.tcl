@@ -108,6 +108,7 @@ proc ::roc_route_changes {drc_report} {
         detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
         incr rounds
     }
+    set held {}
     foreach box $::roc_held_blockages {
         lassign $box x0 y0 x1 y1 density soft
         set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
@@ -115,12 +116,11 @@ proc ::roc_route_changes {drc_report} {
         if {$soft} {
             $blockage setSoft
         }
+        lappend held $blockage
     }
     filler_placement $::env(FILL_CELLS)
-    foreach blockage [$block getBlockages] {
-        if {[$blockage getMaxDensity] > 0} {
-            odb::dbBlockage_destroy $blockage
-        }
+    foreach blockage $held {
+        odb::dbBlockage_destroy $blockage
     }
     set kept [odb::dbStringProperty_find $block roc_blockages]
     if {$kept eq "NULL"} {
