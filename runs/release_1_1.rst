@@ -191,7 +191,7 @@ and are meant to change no result: the clock-tree stage's trunk rule
 takes the macro list and the span test from flow/clock_rows.tcl in place
 of a test of its own, and the routing of changed nets destroys the
 placement blockages that it created in place of searching the block for
-them (the commit after the release lands them). `make NUM_CORES=8
+them (0fcf225 lands them on main). `make NUM_CORES=8
 hotspot` in that clone with an empty
 build folder ran every stage from synthesis to the hot-spot stage, 19:02
 to 21:37 (2 hours 35 minutes, beside signoff-18's command and release-2).

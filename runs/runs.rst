@@ -154,8 +154,8 @@ release-2 in a clone and never landed; the release commit c95167a is the
 same with the views' report mended (a72ad1c).
 
 (i) 2a08d7d with the changes to flow/clock_rows.tcl,
-flow/clock_trunk.tcl and flow/route_changes.tcl that the commit after
-the release lands (committed as d0c29fa in the run's clone).
+flow/clock_trunk.tcl and flow/route_changes.tcl that 0fcf225 lands
+(committed as d0c29fa in the run's clone).
 
 signoff-15 is `make signoff` of 0952308 in a fresh clone with an empty
 build folder; its row gives sign-off's timing sessions and global
@@ -211,8 +211,7 @@ views-9 is the same steps after a72ad1c mended the report. release-2 is
 `make release` in a clone of 96197bf (h); release-3 is `make release` of
 the release commit c95167a on the same build, and lock-2 the lock
 compared for it. rebuild-1 is the flow from an empty build folder in a
-fresh clone of 2a08d7d with the flow changes of the commit after the
-release, whose final GDS strmcmp finds equal to the chip of signoff-18.
+fresh clone of 2a08d7d with the flow changes of 0fcf225, whose final GDS strmcmp finds equal to the chip of signoff-18.
 band-cells-1 counts the cells
 that reach into the boxes of the partial placement blockages on that
 chip.

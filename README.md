@@ -375,8 +375,7 @@ What is not signed off: the build was made by stage-kept runs of
 0952308 to 1e273a4 (signoff-15, signoff-17b and hotspot-4), not by one
 `make signoff` from an empty build folder. A flow from an empty build
 folder in a fresh clone (run rebuild-1, of 2a08d7d with the flow changes
-of the commit after the release that share the clock-tree and routing
-helpers) made a final GDS that strmcmp finds equal to the release chip,
+of 0fcf225, which share the clock-tree and routing helpers) made a final GDS that strmcmp finds equal to the release chip,
 with every database up to detailed routing equal byte for byte, but the
 whole command has not run on that build. Nor has one `make signoff`
 of the release commit passed end to end: the command and the scripts
@@ -423,12 +422,18 @@ What changed since release 1.0, and why:
 | the same steps after the command, with the electrical report mended | a72ad1c | views-9 | every step passes, the views' check among them, 23:35 to 23:48 UTC: drop 0.540% VDD and 0.415% VSS, every hot spot cleared, all 14 SRAMs pass the BIST on the final netlist, setup with the kit's Liberty +0.087 ns |
 | release bars, `make release` | c95167a | release-3 | SIGNOFF PASS, 30 checks, nothing open, 23:35 to 23:58 UTC; the figures of release-2 |
 | the lock, for the release commit | c95167a | lock-2 | PASS, 3 of 3 items |
-| flow from an empty build folder, fresh clone (8 threads) | 2a08d7d with the flow changes of the commit after the release | rebuild-1 | 19:02 to 21:37 UTC, 2 hours 35 minutes beside signoff-18; final GDS equal to the release chip's (strmcmp) |
+| flow from an empty build folder, fresh clone (8 threads) | 2a08d7d with the flow changes of 0fcf225 | rebuild-1 | 19:02 to 21:37 UTC, 2 hours 35 minutes beside signoff-18; final GDS equal to the release chip's (strmcmp) |
 
 The steps after signoff-15 ran on its build, where the stages up to the
 GDS of the routing stage are kept, since their inputs are the same in
 every later commit. The kit's extra DRC decks 0 and 4 took 3.6 and 4.1
 hours in signoff-18, flat on one thread each.
+
+After the release, 0fcf225 lets the clock-tree stage's trunk rule and the
+routing of changed nets share their helpers. It leaves the chip as it is
+(rebuild-1 built it from an empty build folder), but its stage stamps
+from cts on differ from the release's, so a build of main redoes those
+stages, and the whole command has not run on a commit after c95167a.
 
 ## Open items
 
