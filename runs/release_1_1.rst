@@ -131,7 +131,16 @@ the slow and typical corners are the output pads' pins that face the
 board, whose Liberty limits lie below the 5 pF board load (see the
 specification, which sets that load); sign-off holds them to their
 delay tables instead.
-The worst paths of the kit's slow corner were not read for this record.
+The worst path of the kit's slow corner in func (setup.rpt, read in
+full) runs from the column SRAMs' copy of the datapath reset,
+u_core.u_cfg.dp_reset[1], through eight logic gates, four placement
+buffers and three hold cells to the memory enable A_MEN of the column
+SRAM of slot 4, and arrives at 9.362 ns against 9.449 ns required. The
+three sg13g2_dlygate4sd3_1 hold cells (hold24568, hold24421, hold24569) take 1.81 ns of that
+arrival: the hold repair put them on the SRAM's enable input, and they
+are what leaves the kit's setup margin at 0.087 ns. The next groups'
+worst paths start at the ghost resolver (resolved_pass[7], +0.130 and
++0.162 ns).
 
 bist-power-4
 ------------

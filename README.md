@@ -506,7 +506,11 @@ those of release 1.0 did (5decd57).
   and bist when it is timed with the kit's current standard-cell Liberty
   (31 endpoints, TNS -1.188 ns, runs views-5 and kit-liberty-1), where
   sign-off reads +0.070 ns with the flow's copy. Release 1.1 meets it
-  (setup +0.087 ns at the slow corner in func and bist (+2.382 ns in shift) and hold +0.061 ns at the fast corner, views-9).
+  (setup +0.087 ns at the slow corner in func and bist, +2.382 ns in
+  shift, and hold +0.061 ns at the fast corner, views-9), by less than
+  signoff-15's chip (+0.116 ns). Its worst path runs from the column
+  SRAMs' copy of the datapath reset to an SRAM's memory enable, where
+  three hold delay cells take 1.81 ns of the arrival (runs/release_1_1.rst).
 - The memory BIST simulation of the final netlist is zero-delay, with the
   kit's behavioural SRAM models. The timing of the BIST paths rests on
   sign-off's static timing in mode bist.
