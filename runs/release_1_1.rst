@@ -245,3 +245,13 @@ into its box, so they stand at the boxes' edges, where the post-route,
 ECO and hot-spot stages legalize with the blockages out. This is the
 count of sign-off's placement check on signoff-17b's chip, whose GDS
 equals this one.
+
+hotspot-5 (the run before the hot-spot stage and the stage, on main)
+--------------------------------------------------------------------
+
+`make NUM_CORES=8 hotspot` of 2c999c0 on rebuild-1's build, from 00:10
+UTC on 2026-12-26: every stage up to the ECO stage was kept, and the run
+before the hot-spot stage and the stage itself ran again, because
+signoff/pending, an input of that run, was written again after the
+release. It was still in the chip fill at 00:44 and had not ended when
+this was written, so no result of it is recorded.

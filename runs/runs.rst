@@ -121,6 +121,7 @@ release-3      c95167a   release bars        +0.250     0          0.110   \-   
 lock-2         c95167a   lock                \-         \-         \-      \-        \-     3 of 3 items     release_1_1.rst
 rebuild-1      (i)       flow, empty build   \-         \-         \-      0         \-     GDS = 18's       release_1_1.rst
 band-cells-1   2a08d7d   blockage boxes      \-         \-         \-      \-        \-     22 cells         release_1_1.rst
+hotspot-5      2c999c0   hot-spot stage      \-         \-         \-      \-        \-     not ended        release_1_1.rst
 =============  ========  ==================  =========  =========  ======  ========  =====  ===============  =====================
 
 (a) A trial global route of the place-1 netlist, not of place-2.
