@@ -5,7 +5,6 @@
     "rtl/cand_store.sv",
     "rtl/cfg_regs.sv",
     "rtl/clk_rst.sv",
-    "rtl/clock_buffer.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/coinc_array.sv",

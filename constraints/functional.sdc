@@ -1,15 +1,11 @@
 # core clock
 create_clock -name clk -period 7.5 [get_ports clk]
 
-# link clock
-# defined on the buffer after the divider register, because the tree
-# builder fails on a generated clock at the register's own output
-set divider_buffer [get_cells u_core.u_clk_rst.u_div_buf.u_cell]
-create_generated_clock -name clk_div2 -source [get_ports clk] -divide_by 2 \
-    [get_pins -of_objects $divider_buffer -filter "direction == output"]
-
-# forwarded link clock, rising on the clk fall three quarters of a
-# clk_div2 period after the link data is launched
+# forwarded link clock
+# out_clk comes from a register on the falling edge of clk that samples the
+# inverted divider. It rises at the second falling clk edge after each clk
+# edge at which the output link's registers load (one clk edge in two), and
+# falls at the fourth.
 create_generated_clock -name out_clk -source [get_ports clk] -edges {4 6 8} [get_ports out_clk]
 
 # sensor and downlink clocks
@@ -37,8 +33,22 @@ set_input_delay -clock dl_clk -max 20.0 [get_ports {dl_data[*]}]
 set_input_delay -clock dl_clk -min 20.0 [get_ports {dl_data[*]}]
 
 # output link
-set_output_delay -clock out_clk -max 7.0 [get_ports {out_data[*] out_valid out_frame}]
-set_output_delay -clock out_clk -min -1.0 [get_ports {out_data[*] out_valid out_frame}]
+set link_outputs [get_ports {out_data[*] out_valid out_frame}]
+set_output_delay -clock out_clk -max 7.0 $link_outputs
+set_output_delay -clock out_clk -min -1.0 $link_outputs
+
+# output link launch edges
+# the registers that drive these ports are clocked by clk and load only at
+# the clk edges that end a cycle with link_phase high, one edge in two, so
+# a half word is launched one and a half clk periods before the out_clk
+# rise that samples it and changes again half a clk period after it. The
+# setup check counts from the loading edge, one clk period before the
+# nearest edge that the timer would take, and the hold check from the next
+# loading edge. The testbench asserts at the pins that the link outputs
+# change only at those edges, one and a half clk periods before an out_clk
+# rise.
+set_multicycle_path 2 -setup -start -from [get_clocks clk] -to $link_outputs
+set_multicycle_path 1 -hold -start -from [get_clocks clk] -to $link_outputs
 
 # chip reset
 # rst_n is asserted asynchronously and released through a synchronizer in
@@ -60,7 +70,11 @@ set_false_path -hold -from [get_clocks hit_col_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hit_col_clk]
 
 # downlink crossing
-# the deframer's request and the core's acknowledge each pass a synchronizer
+# the deframer's request toggle passes a synchronizer into clk, and the
+# packet registers that the core reads hold still until the next packet
+# ends. Nothing of the core returns to dl_clk in functional operation; the
+# bound from clk to dl_clk covers the scan chains, which pass from clk
+# registers into dl_clk registers through their scan inputs.
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks dl_clk] -to [get_clocks clk]
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks dl_clk]
 set_false_path -hold -from [get_clocks dl_clk] -to [get_clocks clk]

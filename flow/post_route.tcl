@@ -28,17 +28,8 @@ global_route -start_incremental
 # the exception lives in this session alone.
 set_false_path -to [get_ports {out_data[*] out_valid out_frame}]
 
-# clk into clk_div2 out of hold repair in this session
-# the same mix gives the fast corner the slow latency up to the divider, and
-# clk into the link registers reads 1.5 ns short on hold, which stopped the
-# repair of every other endpoint. These paths meet hold at sign-off.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_div2]
-
 # repair on the routed parasitics
-# the slow corner's slew, capacitance and setup, then hold at both corners.
-# Fast-corner hold into the clk_div2 registers reads pessimistic with both
-# corners loaded, which costs a few hold buffers on paths with setup to
-# spare.
+# the slow corner's slew, capacitance and setup, then hold at both corners
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
 
 # sign-off times setup at the maximum RC, 1.12 times the nominal extraction

@@ -44,12 +44,3 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
-# wrapped clock buffers
-# clk_div2 is defined on the buffer after the divider, so remove_buffers
-# must leave it alone. The muxes and gates stay free for the tree builder,
-# which reconnects their clock inputs.
-foreach inst [$block getInsts] {
-    if {[string match *.u_cell [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        $inst setDoNotTouch 1
-    }
-}

@@ -10,24 +10,21 @@ module clk_rst (
     output logic row_clk,
     output logic col_clk,
     output logic downlink_clk,
-    output logic clk_div2,
+    output logic link_phase,
     output logic out_clk,
 
     output logic core_rst_n,
     output logic row_rst_n,
     output logic col_rst_n,
-    output logic dl_rst_n,
-    output logic div_rst_n
+    output logic dl_rst_n
 );
 
     logic divider_q;
-    logic divider_clk;
     logic out_clk_q;
     logic core_rst_sync;
     logic row_rst_sync;
     logic col_rst_sync;
     logic dl_rst_sync;
-    logic div_rst_sync;
 
     assign core_clk = clk;
 
@@ -62,22 +59,15 @@ module clk_rst (
         end
     end
 
-    // clk_div2 is created as a generated clock on this buffer's output
-    clock_buffer u_div_buf (
-        .clk_in  (divider_q),
-        .clk_out (divider_clk)
-    );
-
-    clock_mux u_div_clk_mux (
-        .clk0    (divider_clk),
-        .clk1    (clk),
-        .select  (test_mode),
-        .clk_out (clk_div2)
-    );
+    // output link load enable
+    // the link's registers are clocked by clk and load at the clk edges
+    // where the divider rises, one in two, and at every edge in test mode
+    assign link_phase = test_mode || !divider_q;
 
     // forwarded link clock
     // the falling edge of clk samples the inverted divider, so out_clk rises
-    // three quarters of a clk_div2 period after the link data is launched
+    // at the second falling clk edge after the edge where the link loads,
+    // one and a half clk periods after it
     always_ff @(negedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             out_clk_q <= 1'b0;
@@ -117,18 +107,10 @@ module clk_rst (
         .q     (dl_rst_sync)
     );
 
-    sync_2ff u_div_rst_sync (
-        .clk   (clk_div2),
-        .rst_n (rst_n),
-        .d     (1'b1),
-        .q     (div_rst_sync)
-    );
-
     // scan test drives every reset straight from rst_n
     assign core_rst_n = test_mode ? rst_n : core_rst_sync;
     assign row_rst_n = test_mode ? rst_n : row_rst_sync;
     assign col_rst_n = test_mode ? rst_n : col_rst_sync;
     assign dl_rst_n = test_mode ? rst_n : dl_rst_sync;
-    assign div_rst_n = test_mode ? rst_n : div_rst_sync;
 
 endmodule

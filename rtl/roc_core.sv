@@ -22,12 +22,11 @@ module roc_core
     logic                         row_clk;
     logic                         col_clk;
     logic                         downlink_clk;
-    logic                         clk_div2;
+    logic                         link_phase;
     logic                         core_rst_n;
     logic                         row_rst_n;
     logic                         col_rst_n;
     logic                         dl_rst_n;
-    logic                         div_rst_n;
 
     // downlink commands
     logic                         command_valid;
@@ -166,13 +165,12 @@ module roc_core
         .row_clk      (row_clk),
         .col_clk      (col_clk),
         .downlink_clk (downlink_clk),
-        .clk_div2     (clk_div2),
+        .link_phase   (link_phase),
         .out_clk      (out_clk),
         .core_rst_n   (core_rst_n),
         .row_rst_n    (row_rst_n),
         .col_rst_n    (col_rst_n),
-        .dl_rst_n     (dl_rst_n),
-        .div_rst_n    (div_rst_n)
+        .dl_rst_n     (dl_rst_n)
     );
 
     dl_rx u_dl_rx (
@@ -460,8 +458,7 @@ module roc_core
     out_link u_out_link (
         .core_clk     (core_clk),
         .core_rst_n   (core_rst_n),
-        .clk_div2     (clk_div2),
-        .div_rst_n    (div_rst_n),
+        .link_phase   (link_phase),
         .link_reset   (link_reset),
         .head_valid   (head_valid),
         .head_word    (head_word),

@@ -36,12 +36,14 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
-# core clock divided by two, and its forwarded copy on the output link
+# core clock divided by two, and its forwarded copy on the output link;
+# clk_div2 binds where the design keeps it as a clock of its own
 [[timing.clock]]
 name = "clk_div2"
 modes = ["func", "bist"]
 period_ns = 15.0
 uncertainty_ns = [0.05, 0.25]
+optional = true
 
 [[timing.clock]]
 name = "out_clk"
