@@ -5,7 +5,7 @@ create_clock -name clk -period 7.5 [get_ports clk]
 # out_clk comes from a register on the falling edge of clk that samples the
 # inverted divider. It rises at the second falling clk edge after each clk
 # edge at which the output link's registers load (one clk edge in two), and
-# falls at the fourth.
+# falls at the third.
 create_generated_clock -name out_clk -source [get_ports clk] -edges {4 6 8} [get_ports out_clk]
 
 # sensor and downlink clocks

@@ -69,7 +69,7 @@ reason = "the pad pins of the output link face the 5 pF board load, inside the r
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]
-reason = "rst_n is asserted asynchronously and released through u_core.u_clk_rst.u_{core,row,col,dl,div}_rst_sync"
+reason = "rst_n is asserted asynchronously and released through u_core.u_clk_rst.u_{core,row,col,dl}_rst_sync"
 
 # core to hit domains
 [[crossing]]
