@@ -34,6 +34,32 @@ foreach inst [$block getInsts] {
     }
 }
 
+# loaded sram outputs
+# sign-off extracts at the maximum RC and read 65.6 fF on a data output of
+# a column SRAM (signoff-19), over the 64 fF that the kit's SRAM Liberty
+# allows at the slow corner. An output whose net carries more than 80% of
+# that on this session's parasitics gets a buffer at its pin, which takes
+# over the net, so that the SRAM drives only the buffer.
+set load_bound [expr {0.8 * 64e-15}]
+set scene [sta::cmd_scene]
+set loaded {}
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        set load [[get_nets -of_objects [get_pins $name]] capacitance $scene max]
+        if {$load > $load_bound} {
+            utl::info FLW 109 "$name drives [format %.1f [expr {$load * 1e15}]] fF"
+            lappend loaded $iterm
+        }
+    }
+}
+
 # the edits, with every cell that keeps its size held in place
 source [file join [file dirname [info script]] route_changes.tcl]
 set before [roc_pin_snapshot $block]
@@ -48,6 +74,23 @@ foreach inst $swapped {
     $inst swapMaster $strong
 }
 utl::info FLW 81 "[llength $swapped] sram input drivers took the 8x size"
+
+set output_buffers {}
+foreach iterm $loaded {
+    set count [expr {[llength $output_buffers] + 1}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] sram_output_buffer_$count]
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [$iterm getNet]
+    set pin_net [odb::dbNet_create $block sram_output_net_$count]
+    $iterm connect $pin_net
+    [$buffer findITerm A] connect $pin_net
+    [$buffer findITerm X] connect $net
+    lappend output_buffers $buffer
+}
+global_connect
+utl::info FLW 110 "[llength $output_buffers] sram outputs took a buffer"
 
 # setup at the slow corner
 # sign-off read the column store's next read group 0.40 ns worse than this
@@ -68,9 +111,10 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 83 "[llength $resized] cells changed size"
 
+set moved [concat $resized $output_buffers]
 set held {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
@@ -83,7 +127,7 @@ check_placement
 
 # wires of the resized cells' nets, whose pin shapes changed, and of the
 # nets whose pins changed or moved
-set rerouted [roc_unroute_changes $block $before $resized]
+set rerouted [roc_unroute_changes $block $before $moved]
 utl::info FLW 82 "$rerouted nets to route again"
 roc_route_changes $::env(REPORTS_DIR)/8_1_eco_drc.rpt
 write_db $::env(ROC_ODB_OUT)
