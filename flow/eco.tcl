@@ -105,7 +105,8 @@ repair_timing -setup -setup_margin 0.5 -repair_tns 100 -match_cell_footprint \
 report_worst_slack -max
 set resized {}
 foreach inst [$block getInsts] {
-    if {[dict get $sizes [$inst getName]] ne [[$inst getMaster] getName]} {
+    set name [$inst getName]
+    if {[dict exists $sizes $name] && [dict get $sizes $name] ne [[$inst getMaster] getName]} {
         lappend resized $inst
     }
 }
