@@ -317,3 +317,4 @@ include scripts/bist_power.mk
 include scripts/views.mk
 include scripts/size.mk
 include scripts/proof.mk
+include scripts/link_stream.mk

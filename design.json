@@ -71,7 +71,8 @@
       "+test=windows",
       "+test=overflow",
       "+test=parity",
-      "+test=counters"
+      "+test=counters",
+      "+test=linkreset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -20,6 +20,7 @@ module roc_tb;
   localparam int LOSS_WORD_SPACING = 2048;
 
   real period;
+  real hit_phase;
   string test_name;
   bit verbose;
 
@@ -62,6 +63,9 @@ module roc_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period))
       period = 7.5;
+    // first rise of the row clock, the column clock one clk period later
+    if (!$value$plusargs("hit_phase_ns=%f", hit_phase))
+      hit_phase = 0.8 * period;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     verbose = $test$plusargs("verbose");
@@ -72,7 +76,7 @@ module roc_tb;
   // both hit clocks are locked to clk at twice its period, each with its own fixed phase
   initial begin
     hit_row_clk = 1'b0;
-    #(0.8 * period);
+    #(hit_phase);
     forever begin
       hit_row_clk = 1'b1;
       #(period);
@@ -83,7 +87,7 @@ module roc_tb;
 
   initial begin
     hit_col_clk = 1'b0;
-    #(1.8 * period);
+    #(hit_phase + period);
     forever begin
       hit_col_clk = 1'b1;
       #(period);
@@ -92,6 +96,9 @@ module roc_tb;
     end
   end
 
+  // the linkreset run moves the downlink phase between packets, by stretching one low phase
+  real downlink_shift = 0.0;
+
   initial begin
     dl_clk = 1'b0;
     #(DOWNLINK_PHASE);
@@ -99,7 +106,8 @@ module roc_tb;
       dl_clk = 1'b1;
       #(DOWNLINK_PERIOD / 2.0);
       dl_clk = 1'b0;
-      #(DOWNLINK_PERIOD / 2.0);
+      #(DOWNLINK_PERIOD / 2.0 + downlink_shift);
+      downlink_shift = 0.0;
     end
   end
 
@@ -539,6 +547,10 @@ module roc_tb;
   realtime out_clk_rise;
   realtime rst_change;
   bit link_checks;
+  realtime link_closed_from;
+  realtime link_closed_until;
+  bit upper_logging;
+  realtime upper_log[$];
 
   always @(posedge out_clk) begin
     if (link_checks && rst_n === 1'b1 && $realtime - rst_change > 8.0 * period) begin
@@ -552,6 +564,10 @@ module roc_tb;
         if (out_frame) begin
           if (in_word)
             env.error("upper half of a word where the lower half was due");
+          if ($realtime > link_closed_from && $realtime < link_closed_until)
+            env.error("word starts during an output link reset");
+          if (upper_logging)
+            upper_log.push_back($realtime);
           upper_half = out_data;
           upper_time = $realtime;
           in_word = 1'b1;
@@ -1994,6 +2010,182 @@ module roc_tb;
     saturate_bad_packets();
   endtask
 
+  // link resets against words in flight
+  int link_flushed_total;
+  int reset_phases[3][6];
+
+  // the last symbol of the next packets falls at the offset from the reference, modulo the pattern
+  task automatic align_downlink(realtime reference, real pattern, real offset, int packets);
+    real shift;
+    @(posedge dl_clk);
+    shift = reference + offset - ($realtime + packets * 20.0 * DOWNLINK_PERIOD);
+    downlink_shift = shift - pattern * $floor(shift / pattern);
+  endtask
+
+  // A stream of one particle every spacing bins, and a link reset whose last symbol falls in the given
+  // core cycle of the word pattern, counted from the launch of an upper half. The stream runs on past the
+  // end of the reset. The points received must be the model's, less one run of words that LINK_FLUSHED
+  // counts exactly.
+  task automatic link_reset_episode(int episode, int spacing, int set_cycle, int gap);
+    roc_resolver resolver;
+    logic [31:0] expected[$];
+    logic [31:0] received[$];
+    int first_bin;
+    int count;
+    int words_before;
+    int kept;
+    int missing;
+    int flushed;
+    int phase;
+    real pattern;
+    realtime reference;
+    realtime read_symbol;
+    realtime set_symbol;
+    realtime clear_symbol;
+    realtime launch;
+    realtime last_symbol;
+    logic [15:0] value;
+
+    // stream and its points
+    pattern = (spacing < 2 ? 2 : spacing) * 2.0 * period;
+    count = $rtoi(4800.0 / (2.0 * spacing * period));
+    first_bin = env.bin_now($realtime) + 14;
+    resolver = new();
+    for (int i = 0; i < count; i++) begin
+      candidate_t rows[$];
+      candidate_t columns[$];
+      candidate_t next_rows[$];
+      int bin;
+      bin = first_bin + spacing * i;
+      offer_pair(bin, 12, 8, particle_address(bin, AXIS_ROW), particle_address(bin, AXIS_COLUMN));
+      rows.push_back({particle_address(bin, AXIS_ROW), 4'd12});
+      columns.push_back({particle_address(bin, AXIS_COLUMN), 4'd4});
+      if (spacing == 1 && i + 1 < count)
+        next_rows.push_back({particle_address(bin + 1, AXIS_ROW), 4'd12});
+      if (spacing > 1)
+        resolver.drop_held();
+      resolver.resolve(8'(chip_bin(bin)), rows, columns, next_rows);
+      foreach (resolver.points[p])
+        expected.push_back(resolver.points[p]);
+    end
+
+    // reference from the stream's second word
+    words_before = env.words.size();
+    upper_log.delete();
+    upper_logging = 1'b1;
+    while (env.words.size() < words_before + 2)
+      @(posedge clk);
+    reference = upper_time - 1.5 * period;
+
+    // a read right before the reset, whose status word must arrive whole
+    align_downlink(reference, pattern, (set_cycle + 0.25) * period, 2);
+    send_packet(OPCODE_READ, REG_ID, 16'(stimulus.next()), 1'b0, read_symbol);
+    write_register(REG_RESET, 16'h0008, set_symbol);
+
+    // the reset holds within COMMAND_CYCLES of the last symbol, and a word loaded before it is sampled at most
+    // 3.5 cycles later, so no upper half may follow until the clear
+    link_closed_from = set_symbol + (COMMAND_CYCLES + 3.5) * period;
+    link_closed_until = 1.0e12;
+    link_in_reset = 1'b1;
+    if (status_words.size() != 1 || status_words[0] != {8'hC0, REG_ID, CHIP_ID})
+      env.error($sformatf("linkreset: episode %0d: %0d status words for the read before the reset", episode,
+                          status_words.size()));
+    status_words.delete();
+    status_times.delete();
+
+    // a short reset, with a read inside it in odd episodes
+    repeat (gap)
+      @(posedge dl_clk);
+    if (episode % 2 == 1)
+      check_register(REG_ID);
+    align_downlink(set_symbol, 4.0 * period, (episode % 8 + 0.25) * period / 2.0, 1);
+    write_register(REG_RESET, 16'h0000, clear_symbol);
+    link_closed_until = clear_symbol;
+    link_in_reset = 1'b0;
+
+    // a read right after it in even episodes
+    if (episode % 2 == 0)
+      check_register(REG_ID);
+    wait_ports_idle();
+    wait_bins(env.active_timing().latency + 20);
+    while ($realtime - last_word_time < 40.0 * period)
+      @(posedge clk);
+    upper_logging = 1'b0;
+
+    // points of the stream against LINK_FLUSHED
+    for (int w = words_before; w < env.words.size(); w++)
+      if (env.words[w].word[31:30] == KIND_LOSS)
+        env.error($sformatf("linkreset: episode %0d: loss word %s", episode, word_text(env.words[w].word)));
+      else
+        received.push_back(env.words[w].word);
+    read_register(8'(REG_CORE_COUNTERS + COUNT_LINK_FLUSHED), value, last_symbol);
+    flushed = int'(value) - link_flushed_total;
+    link_flushed_total = int'(value);
+    missing = stream_gap(expected, received, kept);
+    if (missing < 0)
+      env.error($sformatf("linkreset: episode %0d: the %0d points received are not the %0d of the model less one run",
+                          episode, received.size(), expected.size()));
+    else if (missing != flushed)
+      env.error($sformatf("linkreset: episode %0d: %0d of %0d points not delivered, LINK_FLUSHED counts %0d", episode,
+                          missing, expected.size(), flushed));
+    if (missing <= 0 || kept == 0 || kept == received.size())
+      env.error($sformatf("bench: episode %0d: the reset missed the stream (%0d points kept before it, %0d after)",
+                          episode, kept, received.size() - kept));
+
+    // core cycle of the word pattern in which the set packet ended
+    launch = -1.0e12;
+    foreach (upper_log[u])
+      if (upper_log[u] - 1.5 * period <= set_symbol)
+        launch = upper_log[u] - 1.5 * period;
+    phase = $rtoi($floor((set_symbol - launch) / period));
+    if (phase >= 0 && phase < 6)
+      reset_phases[spacing - 1][phase]++;
+    if (verbose)
+      $display("linkreset: episode %0d spacing %0d cycle %0d: %0d points, %0d kept before the reset, %0d flushed, %0d after",
+               episode, spacing, phase, expected.size(), kept, flushed, received.size() - kept);
+  endtask
+
+  task automatic test_linkreset();
+    int pairs;
+    int axis_counters[2][AXIS_COUNTERS];
+    int core_counters[CORE_COUNTERS];
+    link_flushed_total = 0;
+    pairs = 0;
+    for (int episode = 0; episode < 48; episode++) begin
+      int spacing;
+      int cycles;
+      int hits_before;
+      spacing = 1 + episode % 3;
+      cycles = spacing < 3 ? 4 : 6;
+      hits_before = env.hits.size();
+      link_reset_episode(episode, spacing, (episode / 3) % cycles, (episode / 12) % 4);
+      pairs += (env.hits.size() - hits_before) / 2;
+    end
+
+    // every core cycle of the pattern, for each spacing
+    for (int s = 0; s < 3; s++) begin
+      string line;
+      line = "";
+      for (int c = 0; c < (s < 2 ? 4 : 6); c++) begin
+        line = {line, $sformatf(" %0d", reset_phases[s][c])};
+        if (reset_phases[s][c] == 0)
+          env.error($sformatf("bench: no reset ended in cycle %0d of the word pattern at spacing %0d", c, s + 1));
+      end
+      $display("linkreset: spacing %0d, resets by core cycle of the word pattern:%s", s + 1, line);
+    end
+
+    // nothing else dropped, every hit stored
+    read_counters(axis_counters, core_counters);
+    for (int axis = 0; axis < 2; axis++)
+      if (axis_counters[axis][COUNT_STORED] != pairs)
+        env.error($sformatf("linkreset: %s STORED %0d, %0d hits offered", axis == AXIS_ROW ? "row" : "column",
+                            axis_counters[axis][COUNT_STORED], pairs));
+    foreach (core_counters[c])
+      if (c != COUNT_LINK_FLUSHED && core_counters[c] != 0)
+        env.error($sformatf("linkreset: %s reads %0d", core_counter_name(c), core_counters[c]));
+    $display("linkreset: %0d points, %0d counted in LINK_FLUSHED", pairs, link_flushed_total);
+  endtask
+
   initial begin
     rst_n = 1'b1;
     scan_en = 1'b0;
@@ -2011,6 +2203,9 @@ module roc_tb;
     link_checks = 1'b0;
     link_in_reset = 1'b0;
     link_quiet = 1'b0;
+    link_closed_from = 0;
+    link_closed_until = 0;
+    upper_logging = 1'b0;
     pattern_paused = 1'b0;
     clocked_hits = 1'b0;
     bist_first_read = 1'b0;
@@ -2043,6 +2238,7 @@ module roc_tb;
       "overflow": test_overflow();
       "parity": test_parity();
       "counters": test_counters();
+      "linkreset": test_linkreset();
       default: env.error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -33,6 +33,22 @@ package roc_tb_pkg;
   localparam int DELIVERY_CYCLES = 64;
   localparam int EVENT_SAMPLES = 6;
 
+  // received as the expected words less one run of them: the number missing and the number kept before
+  // the run, or -1
+  function automatic int stream_gap(logic [31:0] expected[$], logic [31:0] received[$], output int kept);
+    int missing;
+    kept = 0;
+    while (kept < received.size() && kept < expected.size() && received[kept] == expected[kept])
+      kept++;
+    missing = expected.size() - received.size();
+    if (missing < 0)
+      return -1;
+    for (int w = kept; w < received.size(); w++)
+      if (received[w] != expected[w + missing])
+        return -1;
+    return missing;
+  endfunction
+
   class roc_timing;
     int latency;
     int row_offset;
