@@ -6,7 +6,9 @@ in it and were given only the requirements and the plan. Each worked
 concrete cases through it step by step, recomputed its budgets and reported
 only the faults that a failing case could show. The plan was then fixed. A
 later review of the revised plan added DR-10 to DR-14. DR-15 comes from
-the timing of the released chip after RTL freeze. Each row gives the
+the timing of the released chip after RTL freeze. DR-16 comes from
+simulation of the released chip's netlist, and a review of its fix, in
+which the output link moved onto clk, added DR-17 and DR-18. Each row gives the
 outcome in the design as it now stands.
 
 .. list-table::
@@ -177,6 +179,38 @@ outcome in the design as it now stands.
        specification's changes after RTL freeze.
      - bench, coverage and mutants (bench-2); timing with both Liberty
        revisions on the final chip (kit-liberty-2)
+   * - DR-16
+     - The output link ran on clk_div2, made by a register on clk, and
+       read the FIFO head, the status word and the link reset from clk
+       registers. In zero-delay simulation clk_div2 rises after those
+       registers have changed, so the RTL launched a word one core cycle
+       ahead of the chip. A link reset that took effect after a word's
+       upper half had left cut the word, and its point was counted
+       nowhere.
+     - serious
+     - The link registers are clocked by clk and load at the edges where
+       the divider rises, so every register on either side of the
+       boundary shares one clock. A word whose upper half has left is
+       finished, and its point is delivered.
+     - linkreset run; the link stream of the RTL against the netlist with
+       sign-off delays; timing of the link ports in func and bist
+   * - DR-17
+     - With the link reset written between the two halves of a word, the
+       lower half still leaves, and out_valid stays high for up to four
+       clk cycles after the reset takes effect.
+     - moderate
+     - This is the intended behaviour. The interface's soft reset rules
+       state it, and the testbench allows that window.
+     - linkreset run
+   * - DR-18
+     - In test mode the link enable is held high, so a stuck-at-1 fault
+       on it cannot be seen by scan, and such a chip would lose every
+       upper half in normal operation.
+     - minor
+     - None. The interface specifies one half per clk cycle in test mode,
+       which the test-mode checks of the resets run rely on, and scan has
+       no coverage target.
+     - not covered by manufacturing test
 
 The reviewers recomputed these budgets and found them sound: 72 signal pads
 and 25 pads per side, a die of about 2,640 um, a core utilization of about

@@ -277,15 +277,16 @@ two-bit symbols lasts 800 ns.
 Output link
 ^^^^^^^^^^^
 
-The link registers launch out_valid, out_frame and out_data on the rising
-edge of clk at which the divider rises. out_clk comes from a register on
-the falling edge of clk and rises three quarters of an out_clk period
-(11.25 ns) after the data is launched. The DAQ samples the link at the
-rising edge of out_clk at its pins, with 7.0 ns of setup and 1.0 ns of hold
-allowed for its receivers and the board. Before skew the chip leaves 4.25 ns
-of setup and 2.75 ns of hold margin around that window (*Karachi-ROC
-specification*, section Clocks). The data and out_clk leave through the
-same pad cell into the same load, so the pad delay cancels to first order.
+The link registers are clocked by clk and launch out_valid, out_frame and
+out_data on the rising clk edges at which the divider rises, one edge in
+two. out_clk comes from a register on the falling edge of clk and rises one
+and a half clk periods (11.25 ns) after the data is launched. The DAQ
+samples the link at the rising edge of out_clk at its pins, with 7.0 ns of
+setup and 1.0 ns of hold allowed for its receivers and the board. Before
+skew the chip leaves 4.25 ns of setup and 2.75 ns of hold margin around that
+window (*Karachi-ROC specification*, section Clocks). The data and out_clk
+leave through the same pad cell into the same load, so the pad delay cancels
+to first order.
 
 Board drivers and loads
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -373,19 +374,21 @@ The board brings the chip up in this order:
 Domain                               Clock        Leaves reset
 ===================================  ===========  ===========================================
 core datapath, timebase, registers   clk          two clk edges after rst_n rises
-output link                          clk_div2     two clk_div2 edges after the core domain
+output link                          clk          with the core datapath, on its reset
 row port                             hit_row_clk  two hit_row_clk edges after rst_n rises
 column port                          hit_col_clk  two hit_col_clk edges after rst_n rises
 downlink receiver                    dl_clk       two dl_clk edges after rst_n rises
 ===================================  ===========  ===========================================
 
-The divider that makes clk_div2 and out_clk is held in reset with the core
-domain, so out_clk starts to toggle once the core has left reset. A domain
-whose clock does not run stays in reset. With dl_clk stopped, for example,
-no packet is received. After reset the registers hold the reset values
-given in the *Karachi-ROC interface*, section Registers. The reset value
-of CONFIG enables both ports, so hits are stored from the first frames
-against a BIN that counts from zero.
+The output link has no clock or reset synchronizer of its own. Its registers
+are clocked by clk and take the core reset. The divider that paces them and
+makes out_clk is held in reset with the core domain, so out_clk starts to
+toggle once the core has left reset. A domain whose clock does not run stays
+in reset. With dl_clk stopped, for example, no packet is received. After
+reset the registers hold the reset values given in the *Karachi-ROC
+interface*, section Registers. The reset value of CONFIG enables both ports,
+so hits are stored from the first frames against a BIN that counts from
+zero.
 
 The four-state reset check of run checks-6 found out_clk, out_valid and
 out_frame known from the first clock edge after rst_n is asserted.
@@ -408,9 +411,10 @@ row port       The row port refuses hits. The column port and the core
                carry on.
 column port    The column port refuses hits. The row port and the core
                carry on.
-output link    out_valid, out_frame and out_data are low and out_clk keeps
-               running. Words written meanwhile are discarded and counted,
-               and a read packet gives no status word.
+output link    A word already started is finished. Then out_valid,
+               out_frame and out_data are low and out_clk keeps
+               running. Words written meanwhile are discarded and
+               counted, and a read packet gives no status word.
 =============  ==========================================================
 
 Memory BIST holds the core datapath in reset in the same way. Only rst_n
@@ -423,12 +427,13 @@ Bin sync
 BIN counts bins of 15 ns (two core cycles) from zero after rst_n, and only
 rst_n clears it. A hit is stored only when its age against BIN lies in the
 window that LATENCY sets, so BIN must follow the sensor's coarse time. The
-DAQ writes the wanted value to BIN_SYNC and then issues the bin-sync
-command in CONTROL. The command takes effect at the start of the next
-frame after the packet reaches the core, which is within 24 core cycles of
-its last symbol. Like APPLY it makes the shadow timing set active and
-clears the stores, and every stored hit not yet read is discarded and
-counted in CLEARED. Hits outside the window are counted in LATE and EARLY.
+DAQ writes the wanted value to BIN_SYNC and then issues the bin-sync command
+in CONTROL. The command takes effect at the start of the next frame after
+the packet reaches the core, which is within 24 core cycles of its last
+symbol at a dl_clk of 25 MHz. Like APPLY it makes the shadow timing set
+active and clears the stores, and every stored hit not yet read is discarded
+and counted in CLEARED. Hits outside the window are counted in LATE and
+EARLY.
 
 Configuration and memory BIST
 -----------------------------

@@ -63,15 +63,17 @@ port never delivers faster than the core can store.
 Reset and ports
 ^^^^^^^^^^^^^^^
 
-A port accepts hits only while it is enabled. A port is enabled when rst_n
-is released, its CONFIG enable bit is set, its RESET bit is clear, the RESET
-bit of the core datapath is clear and no memory BIST is running. A hit that
-arrives while the port is not enabled is refused and counted in the port's
-REFUSED counter. When the enable falls, every hit still held between the pad
-and the store is discarded and counted in FLUSHED. The enable reaches the
-hit clock domain through a synchronizer, so a hit that arrives within four
-hit clock cycles of a change of the enable may be either refused or taken.
-Either way it is counted exactly once.
+A port accepts hits only while it is enabled. A port is enabled when it has
+left reset after rst_n, its CONFIG enable bit is set, its RESET bit is
+clear, the RESET bit of the core datapath is clear and no memory BIST is
+running. A port leaves reset two edges of its hit clock after rst_n rises,
+and a hit at those two edges is neither taken nor counted. A hit that
+arrives later while the port is not enabled is refused and counted in the
+port's REFUSED counter. When the enable falls, every hit still held between
+the pad and the store is discarded and counted in FLUSHED. The enable
+reaches the hit clock domain through a synchronizer, so a hit that arrives
+within four hit clock cycles of a change of the enable may be either refused
+or taken. Either way it is counted exactly once.
 
 Timebase
 --------
@@ -186,8 +188,9 @@ as unique while a row of the other bin competes for it in that window, and
 a held column accepted in bin t-1 never leaves again in bin t. The result
 does not depend on which side of a bin boundary a cluster falls in the
 common case of one particle. It can still differ for clusters that span a
-boundary, and then it is always the more cautious result (ambiguous where
-the single-bin case would accept).
+boundary, and then it is the more cautious result (a pair may leave as
+ambiguous where the single-bin case accepts it or leaves it out, but never
+goes missing, and is accepted only where the single-bin case accepts it).
 
 Example. All windows [0, 15]. Column C is at bin 10 fine 14, row R1 at bin
 10 fine 15, row R2 at bin 11 fine 0. In bin 10, R1-C has d = 1 and
@@ -213,7 +216,9 @@ Counted in core clock edges after the edge that registers the read address
 6, 7 and 8, the first point is selected at edge 9, queued at edge 10 and
 written into the output FIFO at edge 11. This bound of 11 holds for a bin
 that finds the resolved-bin queue empty, the FIFO not full and no loss word
-due.
+due. A word written into an empty FIFO while the link is idle has its upper
+half launched within 4 core cycles of its write, so a bin's first point
+leaves by edge 15 when the link is idle.
 
 Packer and output FIFO
 ----------------------
@@ -232,7 +237,7 @@ queued before it (the count is held with the youngest queued bin), so a
 loss is never reported ahead of older points. The packer writes a loss word
 in place of its next point, or in a cycle with no point to write, and
 clears the total, when the total is not zero, the FIFO holds fewer than 256 words, and either no loss word has been
-written since the datapath left reset, at least 2,048 words have been
+written since the datapath left reset, or at least 2,048 words have been
 written since the last one. Note that the rest of a total that misses this
 spacing waits for the next 2,048 words, so the last losses of a burst are
 reported only once traffic has carried on for that long. Under sustained overload the FIFO stays full,
@@ -251,7 +256,9 @@ The link runs on out_clk, which is clk divided by two (66.67 MHz). Every
 out_frame high, then the lower half with out_frame low, out_valid high in
 both. With no word to send, out_valid, out_frame and out_data are low. The
 DAQ samples out_valid, out_frame and out_data on the rising edge of out_clk.
-Data is launched three quarters of an out_clk period before that edge.
+Each half is launched at a rising edge of clk one and a half clk periods
+(11.25 ns) before that out_clk edge. These launch edges, one clk edge in
+two, are the link edges.
 
 One word leaves every two out_clk cycles (33.33 M words/s). At each word
 boundary a waiting status word goes first, and otherwise the oldest FIFO
@@ -315,12 +322,16 @@ packet may follow the previous one at once. A packet with a wrong CRC or an
 unknown opcode is dropped and counted in BAD_PACKETS. The downlink
 receiver is reset by rst_n only.
 
-A write sets the register. A read queues a status word with the register's
-address and value, read when the packet reaches the core. A packet is
-taken by the core within 24 core cycles of its last symbol. Because a
-packet lasts 800 ns and a status word leaves within 60 ns, a read never
-finds an earlier status word still waiting. While the output link is in
-reset, a read produces no status word.
+A packet is taken by the core at a core clock edge within 24 core cycles of
+its last symbol at 25 MHz. The receiver ends a packet at the dl_clk edge
+after the one that samples its last symbol, so at a slower dl_clk the take
+can come up to one dl_clk period after that bound (about 1.02 us after the
+last symbol at 1 MHz). A write sets the register. A read queues a status
+word with the register's address and value, read when the packet is taken.
+Both halves of the status word are launched within 52.5 ns (seven core
+cycles) of the take. A packet lasts at least 800 ns, so a read never finds
+an earlier status word still waiting. While the output link is in reset, a
+read produces no status word.
 
 Registers
 ---------
@@ -376,7 +387,8 @@ Bit  Domain          Effect
 0    core datapath   stores, resolver, packer, output FIFO and loss total
 1    row port        row hit port, its FIFO and pipeline
 2    column port     column hit port, its FIFO and pipeline
-3    output link     link registers and the output FIFO's contents
+3    output link     new words on the link, the output FIFO's contents and a
+                     waiting status word
 ===  ==============  ==========================================================
 
 CONFIG bits: bit 0 row port enable, bit 1 column port enable, bit 2 row
@@ -409,10 +421,12 @@ Address   Name            Counts
 ========  ==============  ===================================================
 0x40      BINS_LOST       bins dropped at a full resolved-bin queue
 0x41      POINTS_LOST     points dropped at a full output FIFO
-0x42      DP_FLUSHED      words discarded by a core datapath reset: points
-                          in the resolved-bin queue and words in the FIFO
-0x43      LINK_FLUSHED    words discarded by an output link reset: words in
-                          the FIFO and every word written while it lasts
+0x42      DP_FLUSHED      words discarded by a core datapath reset, with or
+                          without an output link reset: points in the
+                          resolved-bin queue and words in the FIFO
+0x43      LINK_FLUSHED    words discarded by an output link reset while the
+                          core datapath is not in reset: words in the FIFO
+                          and every word written while it lasts
 0x44      BAD_PACKETS     downlink packets dropped
 ========  ==============  ===================================================
 
@@ -435,10 +449,17 @@ empty counts and no held columns.
 Row port or column port. The port is not enabled for the whole reset, as
 above. The other port and the core are not affected.
 
-Output link. out_valid, out_frame and out_data are low and out_clk keeps
-running. The FIFO is emptied, every word written into it while the reset
-lasts is discarded, and both count in LINK_FLUSHED. A waiting status word
-is discarded.
+Output link. The link registers are reset only by rst_n, with the core, and
+this bit acts through their logic. No new word starts from the next link
+edge on. A word whose upper half has left is finished. Its lower half
+follows in the next out_clk cycle, and its point is delivered and not
+counted in LINK_FLUSHED. out_valid can therefore stay high for up to four
+clk cycles after the reset takes effect. After that out_valid, out_frame and
+out_data are low and out_clk keeps running. The FIFO is emptied, every word
+written into it while the reset lasts is discarded, and both count in
+LINK_FLUSHED. No status word is in flight or waiting when the reset takes
+effect, because a status word leaves within 52.5 ns of its read and
+packets are taken at least 20 dl_clk periods apart.
 
 rst_n resets every domain and every register. It is asserted asynchronously
 and released in each domain through a two-register synchronizer. While it
@@ -460,30 +481,34 @@ a test runs is ignored.
 Requests that meet
 ------------------
 
-==========================================  =================================
-Requests                                    Outcome
-==========================================  =================================
-a hit and the read of its bin               cannot meet: a hit is stored at
-                                            least two bins ahead of R
-count increment and read-and-clear of one   cannot meet: as above
-bin
-two hits to one bin in consecutive frames   consecutive slots, in order
-FIFO write and read on one bank             write first, read one cycle later
-status word and a FIFO word at a boundary   status word first
-held column wanted by bins t-1 and t        bin t-1 decides first; accepted
-                                            there closes it, a window-3 pair
-                                            there blocks it in bin t
-BIST and functional access                  cannot meet: datapath and ports
-                                            are held in reset during BIST
-configuration write and a bin in flight     shadow only; the active set
-                                            changes at the frame of a store
-                                            clear, and bins already read keep
-                                            their set
-APPLY or BIN_SYNC and a hit being stored    the hit is discarded and counted
-                                            in CLEARED
-soft reset and traffic behind it            refused or discarded and counted,
-                                            as in Soft resets
-two commands in one CONTROL write           BIN_SYNC includes APPLY; with
-                                            BIST_START both are carried out,
-                                            the store clear first
-==========================================  =================================
+==============================================  =================================
+Requests                                        Outcome
+==============================================  =================================
+a hit and the read of its bin                   cannot meet: a hit is stored at
+                                                least two bins ahead of R
+count increment and read-and-clear of one bin   cannot meet: as above
+two hits to one bin in consecutive frames       consecutive slots, in order
+FIFO write and read on one bank                 write first, read one cycle later
+status word and a FIFO word at a boundary       status word first
+held column wanted by bins t-1 and t            bin t-1 decides first; accepted
+                                                there closes it, a window-3 pair
+                                                there blocks it in bin t
+BIST and functional access                      cannot meet: datapath and ports
+                                                are held in reset during BIST
+configuration write and a bin in flight         shadow only; the active set
+                                                changes at the frame of a store
+                                                clear, and bins already read keep
+                                                their set
+APPLY or BIN_SYNC and a hit being stored        the hit is discarded and counted
+                                                in CLEARED
+soft reset and traffic behind it                refused or discarded and counted,
+                                                as in Soft resets
+link reset and a word whose upper half left     the word is finished and
+                                                delivered, and not counted in
+                                                LINK_FLUSHED
+core datapath and link reset (RESET = 0x0009)   every word that both discard is
+                                                counted once, in DP_FLUSHED
+two commands in one CONTROL write               BIN_SYNC includes APPLY; with
+                                                BIST_START both are carried out,
+                                                the store clear first
+==============================================  =================================

@@ -84,14 +84,16 @@ into the output FIFO, which the output link drains to the east pads.
        bit 0, forming one 512-word FIFO.
      - 600
    * - out_link
-     - clk_div2
-     - Sends each 32-bit word as two 16-bit halves, and the status word
-       from a one-word register beside the FIFO.
+     - clk
+     - Sends each 32-bit word as two 16-bit halves, loading at one clk
+       edge in two, and the status word from a one-word register beside
+       the FIFO.
      - 400
    * - dl_rx, cfg_regs
      - dl_clk, clk
-     - Packet deframer with CRC check, request and acknowledge crossing
-       into the core, register file and counters.
+     - Packet deframer with CRC check, a request toggle into the core
+       with the packet held until the next packet ends, register file
+       and counters.
      - 3,000
    * - mbist
      - clk
@@ -99,8 +101,9 @@ into the output FIFO, which the output link drains to the east pads.
      - 1,500
    * - clk_rst
      - all
-     - Reset synchronizers, test-mode clock muxes, the divider and the
-       out_clk register. The 100 pad cells are counted apart.
+     - Reset synchronizers, test-mode clock muxes, the divider that
+       gives the link its load enable, and the out_clk register. The 100
+       pad cells are counted apart.
      - 300
    * - Total
      -
@@ -108,22 +111,28 @@ into the output FIFO, which the output link drains to the east pads.
      - 30,300 of about 31,000 planned early; 56,761 synthesized (see
        Sizing)
 
-SRAMs, clock gates, clock muxes and synchronizers are instantiated only
-inside the wrappers sram_256x16, sram_256x32, clock_gate,
-clock_mux and sync_2ff. The SRAM datasheet requires A_DLY to be tied
-high, which the SRAM wrappers do.
+SRAMs, clock muxes and synchronizers are instantiated only inside the
+wrappers sram_256x16, sram_256x32, clock_mux and sync_2ff. The SRAM
+datasheet requires A_DLY to be tied high, which the SRAM wrappers do. The
+chip has no clock gate. The clock_gate wrapper stays in the RTL source
+list, but no level instantiates it.
 
 The output FIFO reads its words ahead into two registers beside the banks,
-one per bank, and the link takes them from there. A word leaves the FIFO in
-the core cycle in which the link launches its upper half. If that launch is
-at edge n, the FIFO level falls at edge n + 1, so a point written at edge
-n + 2 can take the freed place, and a point due at edge n + 1 is still
-dropped if the FIFO was full. In the cycle after the launch the next word is read into
-the freed register, and it is ready by the second word boundary after, also
-in test mode, where a boundary comes every two clk cycles. A FIFO that holds
-words and takes no write therefore keeps the link busy. A write to the bank
-that is due to be read delays the read by one cycle, which in test mode can
-start a word one cycle late.
+one per bank, and the link takes them from there. The link registers are
+clocked by clk and load only at the link edges, the clk edges at which the
+divider rises (see Clocks). Like any other clk register they sample the
+FIFO head, the status word and the link reset as these stand before the
+edge, so a word that reaches the FIFO head leaves at the first link edge
+after that. A word leaves the FIFO in the core cycle in which the link
+launches its upper half. If that launch is at edge n, the FIFO level falls
+at edge n + 1, so a point written at edge n + 2 can take the freed place,
+and a point due at edge n + 1 is still dropped if the FIFO was full. In the
+cycle after the launch the next word is read into the freed register, and
+it is ready by the second word boundary after, also in test mode, where
+every clk edge is a link edge and a boundary comes every two clk cycles. A
+FIFO that holds words and takes no write therefore keeps the link busy. A
+write to the bank that is due to be read delays the read by one cycle,
+which in test mode can start a word one cycle late.
 
 Timing of hits
 --------------
@@ -324,19 +333,18 @@ buffers and the run with the units kept 2,848, each with the same other
 cells as before (size-1).
 
 None of these buffers reaches the layout. The floorplan stage removes them
-(REMOVE_ABC_BUFFERS = 1) and keeps only the clock buffer that clk_rst
-instantiates. The repair inside timing-driven global placement builds
-7,025 buffers on nets over the fanout limit of 8 or over the slew and
-capacitance limits, and placement repair brings them to 7,091. Of these,
-1,133 drive the scan enable and 991 the core reset (u_core.core_rst_n),
-which ABC never buffers because scan is inserted after synthesis and the
-flip-flops' reset pins lie outside the logic that ABC maps. Most of the
-rest rebuild, at about the same size, the trees that ABC built on the
-decode and select nets of the count arrays and the packer queue and on
-register fan-outs (phase, next_store_bin, the coincidence windows and the
-candidate fine times). Only 168 single buffers are left after placement
-repair. The final database after the ECO stage holds 54,187 standard
-cells, with 9,421 buffers and 679 delay cells.
+(REMOVE_ABC_BUFFERS = 1). The repair inside timing-driven global placement
+builds 7,025 buffers on nets over the fanout limit of 8 or over the slew
+and capacitance limits, and placement repair brings them to 7,091. Of
+these, 1,133 drive the scan enable and 991 the core reset
+(u_core.core_rst_n), which ABC never buffers because scan is inserted after
+synthesis and the flip-flops' reset pins lie outside the logic that ABC
+maps. Most of the rest rebuild, at about the same size, the trees that ABC
+built on the decode and select nets of the count arrays and the packer
+queue and on register fan-outs (phase, next_store_bin, the coincidence
+windows and the candidate fine times). Only 168 single buffers are left
+after placement repair. The final database after the ECO stage holds 54,187
+standard cells, with 9,421 buffers and 679 delay cells.
 
 Against the early estimate
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -376,10 +384,8 @@ Clocks
 ===========  ==========  ======  ====================================  ==========================================
 Clock        Frequency   Period  Source                                Sinks
 ===========  ==========  ======  ====================================  ==========================================
-clk          133.33 MHz  7.5 ns  north pad, last slot before the NE    stores, resolver, packer, FIFO, registers,
-                                 corner (40 ns in shift)               BIST, SRAM A_CLK and A_BIST_CLK
-clk_div2     66.67 MHz   15 ns   divider register, generated clock on  output link registers
-                                 the buffer after it
+clk          133.33 MHz  7.5 ns  north pad, last slot before the NE    stores, resolver, packer, FIFO, output link,
+                                 corner (40 ns in shift)               registers, BIST, SRAM A_CLK and A_BIST_CLK
 out_clk      66.67 MHz   15 ns   falling-edge register of clk,         out_clk pad
                                  generated clock on the port
 hit_row_clk  66.67 MHz   15 ns   west pad, forwarded by the sensor     capture registers, FIFO write side
@@ -391,13 +397,19 @@ All clocks carry 0.25 ns of setup and 0.05 ns of hold uncertainty. The
 hit clocks are frequency-locked to clk but their phase is unknown, so
 they are treated as asynchronous, as is dl_clk.
 
-The divider is a register that toggles on every rising edge of clk.
-clk_div2 is created on the buffer after it, and the output link
-registers launch on the rising clk edge at which the divider rises.
-out_clk is a register clocked on the falling edge of clk that samples
-the inverted divider. It rises at the second falling edge after a launch,
-three quarters of an out_clk period (11.25 ns) after the data, which puts
-the DAQ's capture edge well inside the data eye.
+The divider is a register on clk that toggles at every rising edge. Its
+inverted output (link_phase) is the load enable of the output link
+registers, which are clocked by clk, so they load only at the clk edges at
+which the divider rises, one edge in two. In test mode the enable is held
+high and the link loads at every clk edge. out_clk is a register clocked on
+the falling edge of clk that samples the inverted divider. It rises at the
+second falling edge after each load edge, one and a half clk periods
+(11.25 ns) after the data is launched, which puts the DAQ's capture edge
+well inside the data eye. Because a half word is launched at one clk edge
+in two and held for two clk periods, the link ports carry a multicycle
+exception from clk of 2 for setup and 1 for hold, both in launch clock
+cycles (-start). Setup is then checked from the load edge and hold from
+the next load edge.
 
 ============================  =====
 Output link                   ns
@@ -413,9 +425,9 @@ hold margin, 3.75 - 1.0       2.75
 
 Both margins are before skew. The data and out_clk leave through the same
 output pad cell (sg13g2_IOPadOut16mA) into the same load, and the pad delay
-cancels to first order. The margins then cover the uncertainty and the
-difference between the two register clocks, because the data registers
-are clocked through the divider and the out_clk register directly by clk.
+cancels to first order. The margins then cover the uncertainty and the skew
+between the link registers, on the rising edge of clk, and the out_clk
+register, on its falling edge.
 
 Port budgets hold in func and bist:
 
@@ -446,16 +458,19 @@ hit clock to clk       hits                     8-entry asynchronous FIFO, Gray-
                                                 through sync_2ff
 hit clock to clk       REFUSED count            Gray-coded count through sync_2ff
 clk to hit clock       port enable, soft reset  level through sync_2ff
-dl_clk to clk          packets                  request and acknowledge, data held stable until
-                                                acknowledged, both through sync_2ff
-clk to clk_div2        FIFO head, status word   synchronous, timed as a generated clock
+dl_clk to clk          packets                  request toggle through sync_2ff, with the packet
+                                                held until the next packet ends, at least 20
+                                                dl_clk periods later
 rst_n to every domain  reset                    asserted asynchronously, released through a
                                                 two-register synchronizer
 =====================  =======================  ===============================================
 
 Asynchronous paths are bounded by set_max_delay of at most 7.5 ns, one
-core period, to keep the bits of a Gray pointer or a handshake word within
-one destination cycle of each other.
+core period, to keep the bits of a Gray pointer within one destination
+cycle of each other and to have a held packet settled before its request
+toggle has passed the synchronizer. The output link is not a crossing,
+because its registers and every register that they read are clocked by
+clk.
 
 Resets
 ------
@@ -472,10 +487,17 @@ core datapath        rst_n, RESET bit 0, memory BIST  count arrays, held columns
                                                       resolved-bin queue, loss total, FIFO
 row port             rst_n, RESET bit 1               row hit_rx, its FIFO and pipeline
 column port          rst_n, RESET bit 2               column hit_rx, its FIFO and pipeline
-output link          rst_n, RESET bit 3               link registers, FIFO contents
+output link          rst_n, RESET bit 3               link registers (rst_n only), FIFO
+                                                      contents, waiting status word
 downlink, registers  rst_n only                       deframer, register file, counters
 timebase             rst_n only                       BIN and the frame phase
 ===================  ===============================  =====================================
+
+The output link has no clock or reset synchronizer of its own. Its
+registers are on clk and take the core reset (core_rst_n). RESET bit 3 is
+carried out by the link's logic: the FIFO is emptied, a waiting status word
+is dropped and no new word starts from the next link edge on, while a word
+whose upper half has already left is finished.
 
 A port takes no hit while the core datapath or the port itself is in reset
 or BIST runs, and a FIFO between two domains is emptied when either side
@@ -714,41 +736,47 @@ RTL's. Its scoreboard requires the output words to be the model's words in
 order, less exactly the items that the counters report as dropped, and
 reconciles the counters with the model at the end of each run.
 
-========  =================================================================
-Run       Covers
-========  =================================================================
-workload  Both ports at full rate with one particle per bin. Prints
-          FIGURE hit_cycles, FIGURE bin_cycles and FIGURE output_mpts over
-          the saturated part of the run, and gives the activity for power.
-virus     Full-rate ports with six hits per axis in every sixth bin,
-          toggling addresses and fine times, FIFO SRAMs busy. Gives the
-          activity for power and IR.
-bist      BIST_START over the downlink in mid-traffic, result read back,
-          then traffic checked against the model with no false point and an
-          unbroken bin count.
-resets    Each soft reset and rst_n alone in mid-traffic, with an access
-          in the first cycle after each reset ends, and the REFUSED,
-          FLUSHED, CLEARED, DP_FLUSHED and LINK_FLUSHED counts checked.
-          Then, in test mode, a status word, and the 36 points of one bin
-          through the output FIFO, each once and in order and back to back
-          once the FIFO takes no more writes.
-config    APPLY and BIN_SYNC in mid-traffic with new latency, offsets and
-          windows, mask entries, register read-back and bad packets.
-ghosts    Multi-particle bins, a column claimed by rows of two successive
-          bins in both directions, and the lookahead and blocked cases.
-windows   Pairs swept across the bin boundary at several offsets and
-          windows, and hits at both age limits, including hits more than
-          16 bins late.
-overflow  A seventh hit in a bin, the resolved-bin queue full and the FIFO
-          full, with the position and count of every loss word.
-parity    Parity injection on each axis, the PARITY counters and the
-          discarded candidates.
-counters  Saturation at 0xFFFF of REFUSED, with both ports disabled, and
-          then of OVERFLOW, with up to 112 hits per bin at latency 127.
-          Each is read at 0xFFF0 against the model, then at 0xFFFF, one
-          and two hits beyond it and after 1,000 more. Then BAD_PACKETS,
-          with packets of a wrong CRC sent in test mode, read the same way.
-========  =================================================================
+=========  =================================================================
+Run        Covers
+=========  =================================================================
+workload   Both ports at full rate with one particle per bin. Prints
+           FIGURE hit_cycles, FIGURE bin_cycles and FIGURE output_mpts over
+           the saturated part of the run, and gives the activity for power.
+virus      Full-rate ports with six hits per axis in every sixth bin,
+           toggling addresses and fine times, FIFO SRAMs busy. Gives the
+           activity for power and IR.
+bist       BIST_START over the downlink in mid-traffic, result read back,
+           then traffic checked against the model with no false point and an
+           unbroken bin count.
+resets     Each soft reset and rst_n alone in mid-traffic, with an access
+           in the first cycle after each reset ends, and the REFUSED,
+           FLUSHED, CLEARED, DP_FLUSHED and LINK_FLUSHED counts checked.
+           Then, in test mode, a status word, and the 36 points of one bin
+           through the output FIFO, each once and in order and back to back
+           once the FIFO takes no more writes.
+config     APPLY and BIN_SYNC in mid-traffic with new latency, offsets and
+           windows, mask entries, register read-back and bad packets.
+ghosts     Multi-particle bins, a column claimed by rows of two successive
+           bins in both directions, and the lookahead and blocked cases.
+windows    Pairs swept across the bin boundary at several offsets and
+           windows, and hits at both age limits, including hits more than
+           16 bins late.
+overflow   A seventh hit in a bin, the resolved-bin queue full and the FIFO
+           full, with the position and count of every loss word.
+parity     Parity injection on each axis, the PARITY counters and the
+           discarded candidates.
+counters   Saturation at 0xFFFF of REFUSED, with both ports disabled, and
+           then of OVERFLOW, with up to 112 hits per bin at latency 127.
+           Each is read at 0xFFF0 against the model, then at 0xFFFF, one
+           and two hits beyond it and after 1,000 more. Then BAD_PACKETS,
+           with packets of a wrong CRC sent in test mode, read the same way.
+linkreset  48 link resets against a stream of one point every one, two or
+           three bins, ending in every core cycle of the word pattern, with
+           a read just before each reset and one inside or after it. The
+           points received are the model's less one run of words, which
+           LINK_FLUSHED counts exactly, every status word arrives whole and
+           no word starts while the reset lasts.
+=========  =================================================================
 
 BAD_PACKETS would need 65,536 packets of 800 ns (52 ms of simulated time)
 in normal operation. In test mode the downlink runs at the rate of clk and
@@ -843,3 +871,15 @@ Changes after RTL freeze
        of a register share its input, so they change at the same edge and
        the function is unchanged.
        Synthesis keeps them apart, and each is placed by its own loads.
+   * - Output link on clk (after release 1.1)
+     - *Karachi-ROC design review*, DR-16: in zero-delay simulation
+       the link's own clock, made by a register on clk, rose after the
+       clk registers that the link reads, so the RTL launched a word
+       one core cycle ahead of the chip. A link reset that took effect
+       after a word's upper half had left cut the word, and its point
+       was counted nowhere.
+     - The link registers are clocked by clk with the divider phase as
+       their load enable (see Clocks), and take the core reset. The
+       divided clock, its buffer and its reset synchronizer are removed.
+       A word whose upper half has left is finished, also when a link
+       reset takes effect meanwhile.
