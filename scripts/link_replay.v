@@ -17,22 +17,7 @@ module link_replay_tb;
   wire out_frame;
   wire [15:0] out_data;
 
-  roc_chip dut (
-    .hit_row_clk(hit_row_clk),
-    .hit_row_data(hit_row_data),
-    .hit_col_clk(hit_col_clk),
-    .hit_col_data(hit_col_data),
-    .out_clk(out_clk),
-    .out_valid(out_valid),
-    .out_frame(out_frame),
-    .out_data(out_data),
-    .dl_clk(dl_clk),
-    .dl_data(dl_data),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
-    .test_mode(test_mode),
-    .clk(clk)
-  );
+  roc_chip dut (.*);
 
 `ifdef LINK_SDF
   initial begin
