@@ -271,3 +271,34 @@ chip read 6.51 and 4.95 mV.
 
 The table of spots, written by `make check-hotspots` on that build, is
 runs/ir_hotspots_table_release11.rst.
+
+Output link on clk (views-10)
+-----------------------------
+
+On the chip of 663ccfb (eco-load-2) the run before the stage found 74
+hot tiles on VDD and 29 on VSS. The stage added 84 straps, 11 of them cut
+back at the pads' feeds into the ring, and 5,663 via stacks, and moved
+29 clock buffers.
+
+=====  =============  =============  ============  ===============
+Rail   Before (mV)    After (mV)     After (%)     At 1.25x load
+=====  =============  =============  ============  ===============
+VDD    7.81           6.70           0.558%        0.698%
+VSS    6.38           5.37           0.447%        0.559%
+=====  =============  =============  ============  ===============
+
+Every hot spot is cleared (74 of 74 on VDD, 29 of 29 on VSS) and no
+other tile reaches 90% of its rail's worst pin before the stage. The
+worst VDD pin after the stage is clkbuf_8_26_0_clk_trunk_6_regs (1,091
+um, 990 um).
+
+.. figure:: ir_map_VDD_linkclk_before.png
+
+   VDD drop of the chip of 663ccfb before the stage.
+
+.. figure:: ir_map_VDD_linkclk_after.png
+
+   VDD drop after the stage (eco-load-2), on the same scale.
+
+The table of spots, written by `make check-hotspots` on that build, is
+runs/ir_hotspots_table_linkclk.rst.

@@ -122,6 +122,20 @@ lock-2         c95167a   lock                \-         \-         \-      \-   
 rebuild-1      (i)       flow, empty build   \-         \-         \-      0         \-     GDS = 18's       release_1_1.rst
 band-cells-1   2a08d7d   blockage boxes      \-         \-         \-      \-        \-     22 cells         release_1_1.rst
 hotspot-5      2c999c0   hot-spot stage      \-         \-         \-      \-        \-     not ended        release_1_1.rst
+bench-3        cc7cbc3   bench, ten runs     \-         \-         \-      \-        \-     16 of 16 items   output_link.rst
+link-sta-1     cc7cbc3   link port timing    +3.40 (k)  \-         1.43    \-        \-     \-               output_link.rst
+linkreset-1    f0c5636   linkreset run (j)   \-         \-         \-      \-        \-     20 of 48 fail    output_link.rst
+signoff-19     46b952d   whole make signoff  +0.353     0          0.102   0         @D@    2 checks fail    output_link.rst
+record-6       46b952d   record, 10 checks   +0.353     0          0.102   \-        \-     926,485 um2      output_link.rst
+probe-link-1   46b952d   cycle figures       \-         \-         \-      \-        \-     \-               output_link.rst
+bench-4        (j)       bench, 11 runs      \-         \-         \-      \-        \-     17 of 17 items   output_link.rst
+link-stream-1  (j)       link stream, cts    \-         \-         \-      \-        \-     3 of 4 equal     output_link.rst
+link-stream-2  (j)       link stream, final  \-         \-         \-      \-        \-     8 of 8 pass      output_link.rst
+eco-load-1     663ccfb   ECO stage, 2 chks   +0.354     0          0.101   \-        \-     28 of 28 elec.   output_link.rst
+eco-load-2     663ccfb   27 checks           +0.346     0          0.101   \-        \-     27 checks pass   output_link.rst
+checks-16      663ccfb   project scripts     \-         \-         \-      \-        \-     0.518 ns skew    output_link.rst
+views-10       663ccfb   IR, maps, views     +0.346     0          0.101   \-        \-     kit +0.226 ns    output_link.rst
+lvs-19         663ccfb   LVS                 \-         \-         \-      \-        \-     20 items         output_link.rst
 =============  ========  ==================  =========  =========  ======  ========  =====  ===============  =====================
 
 (a) A trial global route of the place-1 netlist, not of place-2.
@@ -157,6 +171,14 @@ same with the views' report mended (a72ad1c).
 (i) 2a08d7d with the changes to flow/clock_rows.tcl,
 flow/clock_trunk.tcl and flow/route_changes.tcl that 0fcf225 lands
 (committed as d0c29fa in the run's clone).
+
+(j) The RTL of 46b952d with the testbench and link stream scripts of
+the commit that records these runs; linkreset-1 is that run on the RTL
+of f0c5636, the last commit of release 1.1's design.
+
+(k) OpenSTA on the clock tree stage's database with parasitics
+estimated from placement: the link ports' setup and hold against
+out_clk, not the chip's worst path.
 
 signoff-15 is `make signoff` of 0952308 in a fresh clone with an empty
 build folder; its row gives sign-off's timing sessions and global

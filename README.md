@@ -11,7 +11,7 @@ The chip is one flat level, `roc_chip` (pad ring and core), in IHP SG13G2:
 a core clock of 133.33 MHz, twelve 256x16 candidate SRAMs, two 256x32 FIFO
 SRAMs and 100 pads on a die of 2692 um square.
 
-![routed chip after the hot-spot stage, design of e5932ae with the flow of 1e273a4, run hotspot-4; release 1.0's chip was drawn from hotspot-2](runs/layout.png)
+![routed chip after the hot-spot stage, the output link on clk: design of 46b952d with the ECO and hot-spot stages of 663ccfb, run eco-load-2](runs/layout.png)
 
 The documents are in doc/: the specification (`doc/spec.rst`), the
 interface (`doc/interface.rst`), the integration notes
@@ -20,52 +20,69 @@ runs/ holds the table of runs and their records.
 
 ## Status
 
-Release 1.1 is made. It is commit c95167a: the chip of the flow of
-1e273a4 (design of e5932ae), on which `make signoff` of 2a08d7d (run
-signoff-18) passed the whole sign-off command in every mode at every
-corner, DRC with the kit's extra rules and LVS among them (SIGNOFF PASS,
-30 checks), and every project script, but failed its last step, the
-views' check, on six empty electrical reports of the fast corner, where
-this chip has no violator. a72ad1c mends the report, and the steps after
-the command, run again on it (run views-9), pass. `make release` of
-c95167a (run release-3) gives SIGNOFF PASS with 30 checks and nothing
-open. The runs were in clones outside the project's folder, where the
-command finds no lock to compare; the lock passes for c95167a in a run
-of its own (lock-2). c95167a is a72ad1c with signoff/pending emptied,
-and neither a72ad1c nor 2a08d7d changes an input of the flow or of the
-command after 1e273a4. Release 1.1 closes setup with the kit's current
-standard-cell Liberty: setup +0.087 ns at the slow corner in func and bist (+2.382 ns in shift) and hold +0.061 ns at the fast corner (views-9), where release 1.0's chip
-missed by 0.089 ns (views-5). Its build was made by stage-kept runs of
-0952308 to 1e273a4, not by one `make signoff` from an empty build
-folder; a flow from an empty build folder (run rebuild-1) makes a final
-GDS that strmcmp finds equal, but the whole command has not run on that
-build (see Release 1.1 and Open items).
+The output link runs on clk. Its registers load at the clk edges where
+the divider rises, with the divider phase as their load enable, and a
+word whose upper half has left is finished when a link reset takes
+effect meanwhile (commits cc7cbc3 and 46b952d, *Karachi-ROC design
+review*, DR-16 to DR-18). Until then the link ran on clk_div2, a clock
+made by the divider register. In zero-delay simulation it sampled the
+core one cycle ahead of the chip, and a link reset could cut a word and
+lose its point uncounted. The chip has been built again, and it is not
+signed off yet.
 
-Release 1.0 is commit 5decd57. A clean `make signoff` of commit 15e430d
-from an empty build folder (run signoff-12) builds its chip and passes
-the whole command (SIGNOFF PASS, 31 checks) and every project script,
-and `make release` on the same build (run release-1) gives SIGNOFF PASS
-with 31 checks and nothing open. The RTL was frozen at commit afde3e9,
-and release 1.1 changes it once (see the specification's changes after
-RTL freeze).
+`make signoff` of 46b952d from an empty build folder (run signoff-19)
+built the chip in 2 hours 19 minutes and ran the whole command. Every
+check that had ended when this was written passes but two: electrical,
+where a data output of a column SRAM carries 65.62 fF at the slow corner
+against the 64 fF of its Liberty, and record, because the figures moved
+with the new chip. LVS is clean (20 items), setup is +0.353 ns and hold
++0.102 ns in every mode and corner, and the IR drop is 0.558% on VDD
+and 0.447% on VSS. Its DRC had not ended (see Output link on clk).
 
-On release 1.1's chip the hot-spot stage (`make hotspot`) adds 92
-TopMetal1 and TopMetal2 straps with their via arrays and 5,938 via stacks
-through the IR hot spots, and moves 37 clock buffers, on the routed
-database of the ECO stage. It clears every hot spot: the worst drop
-falls from 0.649% to 0.540% on VDD and from 0.501% to 0.415% on VSS,
-and timing closes in every mode with setup at +0.250 ns (runs
-hotspot-4 and signoff-18, runs/ir_hotspots.rst). On release 1.0's chip
-the same stage added 100 straps and 6,795 via stacks and moved 49 clock
-buffers (0.646% to 0.543% on VDD, setup +0.070 ns). Its first run,
-hotspot-1, failed DRC at eight strap ends by the pads' feeds into the
-core ring (run signoff-10); eb04933 keeps the straps clear of them.
+The ECO stage of 663ccfb buffers every SRAM output whose net carries
+more than 80% of that limit (five outputs on this chip). The ECO and
+hot-spot stages of that commit, run again on a copy of signoff-19's
+build (run eco-load-2), give a chip on which every check of the command but DRC,
+LVS and the lock passes (27 checks): setup +0.346 ns, hold +0.101 ns,
+electrical 28 of 28, IR drop 0.558% and 0.447%, and the project's
+scripts beside the command pass with clock insertion 3.095 ns and skew
+0.518 ns (checks-16). The steps after the command pass too (views-10):
+every hot spot is cleared, all 14 SRAMs pass the BIST on the final
+netlist, and with the kit's current standard-cell Liberty setup is
++0.226 ns and hold +0.083 ns. runs/signoff.csv holds that chip's figures
+(run eco-load-2).
 
-At freeze the die is 2,692 um square (7.25 mm2) with 100 pads, the core
-is 1,990 um square (3.96 mm2), and cells and SRAMs take 34.3% of the
-core after routing (the limit is 52%).
+LVS of that chip is clean in 20 items (run lvs-19).
+
+What is not signed off: no whole command has passed on a chip with the
+output link on clk. DRC has not run on the chip of 663ccfb, and `make signoff` of the commit that holds the testbench's linkreset
+run, the link stream check and these records has not run. Those change
+inputs of the ir-before stage, so a build of main redoes the ir-before
+and hot-spot stages. The other open items are listed under Open items
+and in signoff/pending.
+
+On the chip of 663ccfb the hot-spot stage (`make hotspot`) adds 84
+TopMetal1 and TopMetal2 straps (11 cut back at the pads' feeds) with
+5,663 via stacks through the IR hot spots, and moves 29 clock buffers,
+on the routed database of the ECO stage (run eco-load-2).
+
+The die is 2,692 um square (7.25 mm2) with 100 pads, and the core is
+1,990 um square (3.96 mm2). Cells and SRAMs took 34.3% of the core after
+routing at freeze (the limit is 52%).
+
+Release 1.1 is commit c95167a, and release 1.0 is commit 5decd57 (see
+their sections below). Both chips have the output link on clk_div2,
+with the two faults above.
 
 ## Targets and measured results
+
+The column of the output link on clk holds the figures of the chip of
+663ccfb: the design of 46b952d, whose stages up to post-route are those
+of `make signoff` of 46b952d from an empty build folder (signoff-19),
+with the ECO and hot-spot stages of 663ccfb run again on that build
+(eco-load-2, checks-16 and views-10). Runs named signoff-19 are of the
+chip before the SRAM output buffers. The rest of the table is of the
+chips with the output link on clk_div2.
 
 Each figure names the commit of the RTL it was measured on, the commit
 of the flow and bench where it matters, and the run (see runs/runs.rst).
@@ -84,36 +101,38 @@ the build of 18fea22) and have not been measured again. Figures
 from placement or from the tree use estimated parasitics and are
 estimates.
 
-| Target | Limit | Measured | Commit, run |
-|---|---|---|---|
-| hit interval per axis (bench_hit_cycles) | <= 2.0 core cycles | 2.00 | e5932ae, 2a08d7d, signoff-18; afde3e9, signoff-11 |
-| bin interval (bench_bin_cycles) | <= 2.0 core cycles | 2.00 | e5932ae, 2a08d7d, signoff-18; afde3e9, signoff-11 |
-| output rate (bench_output_mpts) | >= 33.3 M points/s | 33.33 | e5932ae, 2a08d7d, signoff-18; afde3e9, signoff-11 |
-| coverage, lines and branches | >= 90% each | 99.8%, 99.8% (packer lines 555 and 556 not reached) | afde3e9, signoff-11 |
-| mutants caught, all and control | >= 85%, >= 70% | 100%, 95% (1 survivor, proved equivalent by proof-1) | cdca1c2, mutants-1 |
-| cells, synthesis | about 31,000 (early estimate), ceiling 62,000 | 56,851 with the signal pads (release 1.0: 56,761 standard cells, 56,833 with the pads), planned size corrected in the specification | e5932ae, record-4; afde3e9, size-1 |
-| outline, die area (goal at RTL freeze) | <= 7,250,000 um2 | 7,246,864 um2 (2,692 um square) | afde3e9, signoff-11 |
-| core utilization after routing | <= 52% | 34.3% (cells and SRAMs) | afde3e9, signoff-11 |
-| setup, every mode, slow corner with OCV | >= 0 | +0.250 ns, the worst of every mode (+0.24974 ns); signoff-15's chip +0.279 ns (func and bist), +2.384 ns (shift); flow-kit-1's chip +0.299 ns; release 1.0: +0.070 ns | 2a08d7d, signoff-18; c95167a, release-3; 0952308, signoff-15 |
-| setup with the kit's current standard-cell Liberty, slow corner | >= 0 | +0.087 ns (func and bist), +2.382 ns (shift); signoff-15's chip +0.116 ns; release 1.0's chip: -0.089 ns | a72ad1c, views-9; 0952308, kit-liberty-3; f2df201, kit-liberty-1 |
-| hold, every mode, slow and fast | >= 0 | +0.110 ns, the worst of every mode and corner (+0.10995 ns); signoff-15's chip +0.101 ns (fast corner, func and bist), +0.137 ns (shift) | 2a08d7d, signoff-18; c95167a, release-3; 0952308, signoff-15 |
-| hold with the kit's current standard-cell Liberty | >= 0 | +0.061 ns (fast corner, func and bist), +0.107 ns (shift), +0.317 ns at the slow corner; signoff-15's chip +0.052 ns | a72ad1c, views-9; 0952308, kit-liberty-3 |
-| slew, capacitance and fanout | Liberty and SDC limits | met in every mode and corner (electrical 28 of 28), clock slew within 150 ps at the typical corner (flow-kit-1's chip: 188.84 ps on two clock pins) | 2a08d7d, signoff-18; 0952308, signoff-15 |
-| clock insertion from the pad, routed | <= 3.5 ns | 2.693 ns; signoff-15's chip 2.710 ns (3.057 ns before the hot-spot stage); release 1.0: 2.802 ns | 2a08d7d, checks-14; 1e273a4, checks-13; 0952308, checks-12 |
-| clock skew, routed | <= 0.6 ns | 0.310 ns (0.669 ns before the hot-spot stage, tree-eco-1, on the same tree); flow-kit-1's chip missed with 0.630 ns; release 1.0: 0.371 ns | 2a08d7d, checks-14; 1e273a4, checks-13; 0952308, tree-eco-1 |
-| static IR drop per rail at the virus load | <= 1.6% | VDD 0.540% (6.48 mV), VSS 0.415% (4.98 mV), sign-off's analysis (ir 2 of 2) and the project's IR script on its rail voltages; 0.649% and 0.501% before the hot-spot stage | 2a08d7d, signoff-18; a72ad1c, views-9 |
-| the same at 1.25 times the virus load | <= 2% | VDD 0.675%, VSS 0.519% (static drop scales with the load current) | a72ad1c, views-9 |
-| IR hot spots cleared | every tile at or above 90% of the old worst falls below it, no other rises | 68 of 68 on VDD, 63 of 63 on VSS, none new (`make check-hotspots`, runs/ir_hotspots_table_release11.rst) | a72ad1c, views-9 |
-| BIST power against the virus, without the pads | the IR sign-off stands on the virus | the BIST draws 21.7% more (112.61 against 92.51 mW), the virus 0.5% more with the pads; drop at 1.25 times the BIST load scaled to 0.822% VDD, 0.631% VSS | 2a08d7d, bist-power-4 (signoff-15's chip 21.7%, bist-power-3; release 1.0's chip 21.6%, bist-power-1) |
-| virus power above the sustained workload, total | virus > workload | +8.01 mW (118.67 against 110.66 mW) | 2a08d7d, checks-14; 1e273a4, checks-13 |
-| the same without the pads | virus > workload | +1.84 mW (92.51 against 90.67 mW) | 2a08d7d, checks-14; 1e273a4, checks-13 |
-| scan shift through every chain | 16 chains pass | 16 of 16, 6,778 flops, routed netlist | 2a08d7d, checks-14; 1e273a4, checks-13 |
-| no unknown control output after reset | none | none | 2a08d7d, checks-14; 1e273a4, checks-13 |
-| LVS of the GDS | clean | clean, 20 items | 2a08d7d, signoff-18; c95167a, release-3; 15e430d, signoff-12 |
-| DRC of the GDS | clean | clean, every deck with the kit's extra rules (1,207 Pad.fR markers of the kit's bond pads, which sign-off does not count); density: active 39.83%, no density marker (signoff-16's chip of 0952308 failed AFil.g2 at 24.18% and 24.31%, release-t2); release 1.0: active 39.79% | 2a08d7d, signoff-18; 15e430d, signoff-12 |
-| memory BIST through the downlink, final netlist | every SRAM passes | all 14 SRAMs pass both tests (BIST status 8000), zero-delay simulation of the routed netlist; sign-off's gate-level runs pass too (gatesim 20 of 20) | a72ad1c, views-9; 2a08d7d, signoff-18 |
-| whole sign-off command, every mode and corner | SIGNOFF PASS | SIGNOFF PASS with 30 checks, DRC with the kit's extra rules among them (the lock is compared by lock-2); release 1.0: 31 checks on its clean build | 2a08d7d, signoff-18; 15e430d, signoff-12 |
-| release bars (`signoff run --release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS, 30 checks, signoff/pending empty (lock-2 passes the lock); release 1.0: 31 checks | c95167a, release-3, lock-2; 5decd57, release-1 |
+| Target | Limit | Output link on clk, chip of 663ccfb | Run | Release 1.1 and earlier chips | Commit, run |
+|---|---|---|---|---|---|
+| hit interval per axis (bench_hit_cycles) | <= 2.0 core cycles | 2.00 | eco-load-2 | 2.00 | e5932ae, 2a08d7d, signoff-18; afde3e9, signoff-11 |
+| bin interval (bench_bin_cycles) | <= 2.0 core cycles | 2.00 | eco-load-2 | 2.00 | e5932ae, 2a08d7d, signoff-18; afde3e9, signoff-11 |
+| output rate (bench_output_mpts) | >= 33.3 M points/s | 33.33 | eco-load-2 | 33.33 | e5932ae, 2a08d7d, signoff-18; afde3e9, signoff-11 |
+| coverage, lines and branches | >= 90% each | 99.8%, 99.8% (packer lines 555 and 556 not reached) | eco-load-2 | 99.8%, 99.8% (packer lines 555 and 556 not reached) | afde3e9, signoff-11 |
+| mutants caught, all and control | >= 85%, >= 70% | 100%, 95% (the survivor proved equivalent by proof-1) | eco-load-2 | 100%, 95% (1 survivor, proved equivalent by proof-1) | cdca1c2, mutants-1 |
+| cells, synthesis | about 31,000 (early estimate), ceiling 62,000 | 56,861 with the signal pads | eco-load-2 | 56,851 with the signal pads (release 1.0: 56,761 standard cells, 56,833 with the pads), planned size corrected in the specification | e5932ae, record-4; afde3e9, size-1 |
+| outline, die area (goal at RTL freeze) | <= 7,250,000 um2 | 7,246,864 um2 (2,692 um square) | eco-load-2 | 7,246,864 um2 (2,692 um square) | afde3e9, signoff-11 |
+| core utilization after routing | <= 52% | not measured again; cell area 926,558 um2 (release 1.1: 933,117 um2) | eco-load-2 | 34.3% (cells and SRAMs) | afde3e9, signoff-11 |
+| setup, every mode, slow corner with OCV | >= 0 | +0.346 ns, the worst of every mode; signoff-19's chip before the SRAM output buffers +0.353 ns | eco-load-2; signoff-19 | +0.250 ns, the worst of every mode (+0.24974 ns); signoff-15's chip +0.279 ns (func and bist), +2.384 ns (shift); flow-kit-1's chip +0.299 ns; release 1.0: +0.070 ns | 2a08d7d, signoff-18; c95167a, release-3; 0952308, signoff-15 |
+| setup with the kit's current standard-cell Liberty, slow corner | >= 0 | +0.226 ns (func and bist), +2.197 ns (shift) | views-10 | +0.087 ns (func and bist), +2.382 ns (shift); signoff-15's chip +0.116 ns; release 1.0's chip: -0.089 ns | a72ad1c, views-9; 0952308, kit-liberty-3; f2df201, kit-liberty-1 |
+| hold, every mode, slow and fast | >= 0 | +0.101 ns, the worst of every mode and corner | eco-load-2 | +0.110 ns, the worst of every mode and corner (+0.10995 ns); signoff-15's chip +0.101 ns (fast corner, func and bist), +0.137 ns (shift) | 2a08d7d, signoff-18; c95167a, release-3; 0952308, signoff-15 |
+| hold with the kit's current standard-cell Liberty | >= 0 | +0.083 ns (fast corner, every mode), +0.242 ns at the slow corner | views-10 | +0.061 ns (fast corner, func and bist), +0.107 ns (shift), +0.317 ns at the slow corner; signoff-15's chip +0.052 ns | a72ad1c, views-9; 0952308, kit-liberty-3 |
+| slew, capacitance and fanout | Liberty and SDC limits | met in every mode and corner (electrical 28 of 28), clock slew 88 ps at the typical corner; signoff-19's chip failed capacitance on one SRAM output (65.62 fF against 64 fF) | eco-load-2; signoff-19 | met in every mode and corner (electrical 28 of 28), clock slew within 150 ps at the typical corner (flow-kit-1's chip: 188.84 ps on two clock pins) | 2a08d7d, signoff-18; 0952308, signoff-15 |
+| clock insertion from the pad, routed | <= 3.5 ns | 3.095 ns | checks-16 | 2.693 ns; signoff-15's chip 2.710 ns (3.057 ns before the hot-spot stage); release 1.0: 2.802 ns | 2a08d7d, checks-14; 1e273a4, checks-13; 0952308, checks-12 |
+| clock skew, routed | <= 0.6 ns | 0.518 ns | checks-16 | 0.310 ns (0.669 ns before the hot-spot stage, tree-eco-1, on the same tree); flow-kit-1's chip missed with 0.630 ns; release 1.0: 0.371 ns | 2a08d7d, checks-14; 1e273a4, checks-13; 0952308, tree-eco-1 |
+| static IR drop per rail at the virus load | <= 1.6% | VDD 0.558% (6.70 mV), VSS 0.447% (5.37 mV), sign-off's analysis | eco-load-2 | VDD 0.540% (6.48 mV), VSS 0.415% (4.98 mV), sign-off's analysis (ir 2 of 2) and the project's IR script on its rail voltages; 0.649% and 0.501% before the hot-spot stage | 2a08d7d, signoff-18; a72ad1c, views-9 |
+| the same at 1.25 times the virus load | <= 2% | VDD 0.698%, VSS 0.559% (scaled) | eco-load-2 | VDD 0.675%, VSS 0.519% (static drop scales with the load current) | a72ad1c, views-9 |
+| IR hot spots cleared | every tile at or above 90% of the old worst falls below it, no other rises | 74 of 74 on VDD, 29 of 29 on VSS, none new (`make check-hotspots`) | views-10 | 68 of 68 on VDD, 63 of 63 on VSS, none new (`make check-hotspots`, runs/ir_hotspots_table_release11.rst) | a72ad1c, views-9 |
+| BIST power against the virus, without the pads | the IR sign-off stands on the virus | not measured again | \- | the BIST draws 21.7% more (112.61 against 92.51 mW), the virus 0.5% more with the pads; drop at 1.25 times the BIST load scaled to 0.822% VDD, 0.631% VSS | 2a08d7d, bist-power-4 (signoff-15's chip 21.7%, bist-power-3; release 1.0's chip 21.6%, bist-power-1) |
+| virus power above the sustained workload, total | virus > workload | +8.55 mW (120.44 against 111.89 mW) | checks-16 | +8.01 mW (118.67 against 110.66 mW) | 2a08d7d, checks-14; 1e273a4, checks-13 |
+| the same without the pads | virus > workload | +1.88 mW (93.85 against 91.97 mW) | checks-16 | +1.84 mW (92.51 against 90.67 mW) | 2a08d7d, checks-14; 1e273a4, checks-13 |
+| scan shift through every chain | 16 chains pass | 16 of 16, 6,776 flops, routed netlist | checks-16 | 16 of 16, 6,778 flops, routed netlist | 2a08d7d, checks-14; 1e273a4, checks-13 |
+| no unknown control output after reset | none | none | checks-16 | none | 2a08d7d, checks-14; 1e273a4, checks-13 |
+| LVS of the GDS | clean | clean, 20 items | lvs-19 | clean, 20 items | 2a08d7d, signoff-18; c95167a, release-3; 15e430d, signoff-12 |
+| DRC of the GDS | clean | not run on this chip; on signoff-19's chip it had not ended when this was written | signoff-19 | clean, every deck with the kit's extra rules (1,207 Pad.fR markers of the kit's bond pads, which sign-off does not count); density: active 39.83%, no density marker (signoff-16's chip of 0952308 failed AFil.g2 at 24.18% and 24.31%, release-t2); release 1.0: active 39.79% | 2a08d7d, signoff-18; 15e430d, signoff-12 |
+| memory BIST through the downlink, final netlist | every SRAM passes | all 14 SRAMs pass both tests, zero-delay simulation of the routed netlist; sign-off's gate-level runs pass (gatesim 20 of 20) | views-10; eco-load-2 | all 14 SRAMs pass both tests (BIST status 8000), zero-delay simulation of the routed netlist; sign-off's gate-level runs pass too (gatesim 20 of 20) | a72ad1c, views-9; 2a08d7d, signoff-18 |
+| whole sign-off command, every mode and corner | SIGNOFF PASS | not passed: signoff-19 failed electrical and record; on the chip of 663ccfb every check that ran passes (27, and LVS in lvs-19), DRC not run | signoff-19; eco-load-2 | SIGNOFF PASS with 30 checks, DRC with the kit's extra rules among them (the lock is compared by lock-2); release 1.0: 31 checks on its clean build | 2a08d7d, signoff-18; 15e430d, signoff-12 |
+| release bars (`signoff run --release`) | SIGNOFF PASS, nothing open | not run | \- | SIGNOFF PASS, 30 checks, signoff/pending empty (lock-2 passes the lock); release 1.0: 31 checks | c95167a, release-3, lock-2; 5decd57, release-1 |
+| link reset against words in flight | every word whole or not at all, every point delivered or counted | 48 of 48 episodes pass, every core cycle of the word pattern; 20 of 48 fail on release 1.1's RTL | bench-4; linkreset-1 | not tested | \- |
+| link stream of the RTL against the netlist with sign-off delays | equal | equal at the slow and fast corners, resets (to 135 us) and workload runs, on the chip of signoff-19 | link-stream-2 | not tested | \- |
 
 Runs signoff-7 and signoff-8 are the whole command on the chip after the
 ECO stage. Runs hotspot-2, signoff-11, release-t1, checks-8 and views-3
@@ -172,7 +191,12 @@ survivor's equivalence, below), `make size-report` and
 `make size-report-cases` (the cell count per unit of the specification's
 Sizing section), `make size-buffers` (buffers at each flow stage), and
 `make bist-power` with `make bist-power-cases` (the power of the bist run
-against the virus's, runs/bist_power.rst).
+against the virus's, runs/bist_power.rst). `make link-stream` compares the output
+link's stream of the RTL with that of the final netlist with sign-off's
+delays at the slow and fast corners (Icarus with an SDF from OpenSTA, on
+the inputs recorded from the RTL run), and `make link-stream-cases`
+shows it failing on a word or a crossing moved by one cycle; it takes
+about half an hour (runs/output_link.rst).
 
 runs/signoff.csv is the sign-off command's record of the main figures,
 written by `signoff run signoff/roc_chip.toml --record` (run record-5,
@@ -321,6 +345,40 @@ standard-cell Liberty, which sign-off reads, and once with the kit's
 current library, which the flow's repair reads. INDEX.txt tabulates both.
 The Liberty models of the chip are written from the flow's copy.
 
+## Output link on clk
+
+The chip with the output link on clk is not released. Its design is
+that of 46b952d, built from an empty build folder by `make signoff` of
+that commit (signoff-19), with the ECO and hot-spot stages of 663ccfb
+run again on that build (eco-load-2). runs/output_link.rst records the
+runs.
+
+What changed since release 1.1, and why:
+
+| Change | Commit | Why |
+|---|---|---|
+| output link registers clocked by clk, loading at the edges where the divider rises (link_phase); clk_div2, its buffer and its reset synchronizer removed | cc7cbc3 | the RTL sampled the core one cycle ahead of the chip at this boundary (design review DR-16) |
+| a word whose upper half has left is finished when a link reset takes effect | cc7cbc3 | a link reset cut a word and lost its point uncounted (DR-16) |
+| the load enable held high in test mode | cc7cbc3 | the interface gives a word half in every clk cycle in test mode (bench-3) |
+| link ports timed from clk with a multicycle of 2 for setup and 1 for hold, both -start | cc7cbc3 | the link loads at one clk edge in two (link-sta-1) |
+| the downlink crossing's comment states the request toggle, and the clk to dl_clk bound stays for the scan chains' paths | cc7cbc3 | no acknowledge returns to dl_clk (link-sta-1) |
+| an SRAM output over 80% of its 64 fF limit gets a buffer in the ECO stage | 663ccfb | one SRAM output carried 65.62 fF at sign-off's maximum RC (signoff-19) |
+
+| Step | Commit | Run | Result |
+|---|---|---|---|
+| bench, all ten runs | cc7cbc3 | bench-3 | 16 of 16 items |
+| link port timing and the downlink bound, clock tree stage | cc7cbc3 | link-sta-1 | the link ports checked from the load edge; clk to dl_clk paths only through scan inputs |
+| flow from an empty build folder, fresh clone (8 threads) | 46b952d | signoff-19 | 10:44 to 13:03 UTC on 2026-12-26, 2 hours 19 minutes; global route with no overflow |
+| whole command on that chip | 46b952d | signoff-19 | every check that ended passes but electrical (one SRAM output, 65.62 fF against 64 fF) and record; LVS clean; DRC had not ended when this was written |
+| record of figures | 46b952d | record-6 | ten checks pass |
+| ECO and hot-spot stages with the SRAM output buffers, on a copy of that build | 663ccfb | eco-load-1, eco-load-2 | electrical 28 of 28; 27 checks pass, DRC and LVS not run in it (LVS in lvs-19) |
+| project scripts beside the command | 663ccfb | checks-16 | reset, clock tree (insertion 3.095 ns, skew 0.518 ns), scan (16 of 16), virus power (+2.0% without the pads) and every failing case pass |
+| IR limit, hot-spot comparison, maps, BIST on the final netlist and views | 663ccfb | views-10 | every step passes: drop 0.558% VDD and 0.447% VSS, 74 of 74 and 29 of 29 hot spots cleared, all 14 SRAMs pass the BIST on the final netlist, setup with the kit's Liberty +0.226 ns and hold +0.083 ns |
+| LVS of the chip of 663ccfb | 663ccfb | lvs-19 | clean, 20 items, 1,607 s |
+| bench with the linkreset run, coverage and mutants | (see runs) | bench-4 | 17 of 17 items, coverage 99.8% and 99.8%, mutants 100% and 95% |
+| linkreset run on the RTL of f0c5636 | f0c5636 | linkreset-1 | 20 of 48 episodes fail, each with a cut word and a point counted nowhere |
+| link stream of the RTL against the final netlist with sign-off delays | (see runs) | link-stream-2 | equal at the slow and fast corners, on the chip of signoff-19 |
+
 ## Release 1.0
 
 Release 1.0 is commit 5decd57: the chip that `make signoff` builds from a
@@ -331,7 +389,7 @@ only in that empty file. Later commits change the bench, the views'
 Liberty models and the build's stage records, not the chip.
 
 | Step | Commit | Run | Result |
-|---|---|---|---|
+|---|---|---|---|---|---|
 | flow to the routed chip, repair, ECO, before run, hot-spot stage, seal and fill (8 threads) | 15e430d | signoff-12 | 02:47 to 04:56, 2 hours 9 minutes |
 | whole command, with the kit's extra DRC rules | 15e430d | signoff-12 | SIGNOFF PASS, 31 checks, 04:56 to 09:16 (DRC 15,625 s) |
 | project scripts beside the command | 15e430d | checks-9 | every script and failing case passes, with the figures of checks-8 |
@@ -399,7 +457,7 @@ What changed since release 1.0, and why:
 | each electrical timing report of the views opens with its mode and corner, and says where no pin violates a limit | a72ad1c | the chip has no violator at the fast corner, where the timer wrote empty reports and the views' check failed (views-8) |
 
 | Step | Commit | Run | Result |
-|---|---|---|---|
+|---|---|---|---|---|---|
 | flow to the final chip from an empty build folder, fresh clone (8 threads) | 0952308 | signoff-15 | 08:30 to 11:19 UTC on 2026-12-25, 2 hours 50 minutes; global route with no overflow |
 | whole command, with the kit's extra DRC rules | 0952308 | signoff-15 | every check that had ended, LVS among them (20 items), passes its items but for the stale pending rows of antenna and clocks; DRC had not ended |
 | project scripts beside the command | 0952308 | checks-12 | reset, clock tree, scan, virus power and their failing cases pass; the hot-spot comparison passes by hand |
@@ -436,6 +494,29 @@ from cts on differ from the release's, so a build of main redoes those
 stages, and the whole command has not run on a commit after c95167a.
 
 ## Open items
+
+On the chip with the output link on clk:
+
+- No whole sign-off command has passed. signoff-19 failed electrical,
+  which 663ccfb mends, and record. DRC has not run on the chip of
+  663ccfb (LVS is clean, lvs-19), and `make signoff` of the commit with the linkreset run and
+  the link stream check has not run.
+- The clock skew is 0.518 ns against the limit of 0.6 ns (release 1.1:
+  0.310 ns), with the latest clock pin a column SRAM's. The clock rule
+  kept 39 of 50 spans across an SRAM row on this tree.
+- No run can put a link reset against a status word in flight, since a
+  status word leaves within 52.5 ns of its read and packets are taken at
+  least 20 dl_clk periods apart.
+- The link stream check compares the resets run up to 135 us, before its
+  test-mode part, with the hit clocks moved to 4.0 ns after clk, and its
+  SDF leaves out conditions, timing checks and wires under 20 ps. It ran
+  on the chip of signoff-19.
+- In test mode the link's load enable is held high, so scan cannot see a
+  stuck-at-1 fault on it (design review DR-18).
+- The BIST power and the cells at the blockage edges were not measured
+  again on this chip.
+
+On the chips of release 1.0 and release 1.1:
 
 The sign-off command fails no item on the chips of release 1.0 and
 release 1.1. On the chip of flow-kit-1 it failed antenna and clocks (run
