@@ -315,3 +315,24 @@ lvs-19 (LVS of the chip of 663ccfb)
 DRC has not run on this chip. signoff-19's DRC, on the chip before the
 SRAM output buffers, was still in the kit's extra decks 0 and 4 when
 these records were written.
+
+gap-1 (an NWell gap at the edge of a channel-mouth blockage)
+------------------------------------------------------------
+
+signoff-19's DRC had ended every deck but the kit's extra decks 0 and 4
+when these records were written. Its wells deck marked one NW.b (NWell
+spacing) marker, an edge pair 0.48 um apart at x 501.36 to 501.84 um, y
+1133.61 to 1136.03 um. No verdict of the DRC check is recorded here. A
+probe on both final databases lists every pair of neighbouring cells in
+a row with a gap between 0.48 and 1.44 um (the gaps whose NWell, which
+overhangs each cell by 0.24 um, leaves a space under the rule's 0.62 um):
+each chip has exactly one, 0.96 um between wire24480 (sg13g2_buf_1, its
+right edge at 501.12 um) and wire24225 (sg13g2_buf_8, from 502.08 um) in
+the row at y 1134.0 um, with no filler in it. The box of the west
+channel mouth's partial placement blockage ends at x 501.7 um, inside
+that gap. The routing stages legalize with the blockages out, so the
+two cells stand across the box's edge, and the fillers are placed with
+the boxes in, so no filler can take the gap. The probe predicts the same
+marker on the chip of 663ccfb, whose DRC has not run. The mend belongs
+to the filler step: gaps of two sites left next to a box must be filled
+without the box, or the cells kept out of the boxes.

@@ -136,6 +136,7 @@ eco-load-2     663ccfb   27 checks           +0.346     0          0.101   \-   
 checks-16      663ccfb   project scripts     \-         \-         \-      \-        \-     0.518 ns skew    output_link.rst
 views-10       663ccfb   IR, maps, views     +0.346     0          0.101   \-        \-     kit +0.226 ns    output_link.rst
 lvs-19         663ccfb   LVS                 \-         \-         \-      \-        \-     20 items         output_link.rst
+gap-1          663ccfb   row gaps, probe     \-         \-         \-      \-        1 (l)  1 gap of 0.96    output_link.rst
 =============  ========  ==================  =========  =========  ======  ========  =====  ===============  =====================
 
 (a) A trial global route of the place-1 netlist, not of place-2.
@@ -179,6 +180,9 @@ of f0c5636, the last commit of release 1.1's design.
 (k) OpenSTA on the clock tree stage's database with parasitics
 estimated from placement: the link ports' setup and hold against
 out_clk, not the chip's worst path.
+
+(l) The NW.b marker of signoff-19's wells deck, on the chip of 46b952d;
+the probe finds the same gap on the chip of 663ccfb.
 
 signoff-15 is `make signoff` of 0952308 in a fresh clone with an empty
 build folder; its row gives sign-off's timing sessions and global

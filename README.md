@@ -37,7 +37,10 @@ where a data output of a column SRAM carries 65.62 fF at the slow corner
 against the 64 fF of its Liberty, and record, because the figures moved
 with the new chip. LVS is clean (20 items), setup is +0.353 ns and hold
 +0.102 ns in every mode and corner, and the IR drop is 0.558% on VDD
-and 0.447% on VSS. Its DRC had not ended (see Output link on clk).
+and 0.447% on VSS. Its DRC had not ended, but its wells deck had
+marked one NW.b marker, at a two-site gap without a filler where two
+buffers stand across the edge of a channel-mouth blockage box (run
+gap-1; see Open items).
 
 The ECO stage of 663ccfb buffers every SRAM output whose net carries
 more than 80% of that limit (five outputs on this chip). The ECO and
@@ -127,7 +130,7 @@ estimates.
 | scan shift through every chain | 16 chains pass | 16 of 16, 6,776 flops, routed netlist | checks-16 | 16 of 16, 6,778 flops, routed netlist | 2a08d7d, checks-14; 1e273a4, checks-13 |
 | no unknown control output after reset | none | none | checks-16 | none | 2a08d7d, checks-14; 1e273a4, checks-13 |
 | LVS of the GDS | clean | clean, 20 items | lvs-19 | clean, 20 items | 2a08d7d, signoff-18; c95167a, release-3; 15e430d, signoff-12 |
-| DRC of the GDS | clean | not run on this chip; on signoff-19's chip it had not ended when this was written | signoff-19 | clean, every deck with the kit's extra rules (1,207 Pad.fR markers of the kit's bond pads, which sign-off does not count); density: active 39.83%, no density marker (signoff-16's chip of 0952308 failed AFil.g2 at 24.18% and 24.31%, release-t2); release 1.0: active 39.79% | 2a08d7d, signoff-18; 15e430d, signoff-12 |
+| DRC of the GDS | clean | not run on this chip; on signoff-19's chip it had not ended when this was written, and its wells deck marked one NW.b, which the chip of 663ccfb shares (gap-1) | signoff-19; gap-1 | clean, every deck with the kit's extra rules (1,207 Pad.fR markers of the kit's bond pads, which sign-off does not count); density: active 39.83%, no density marker (signoff-16's chip of 0952308 failed AFil.g2 at 24.18% and 24.31%, release-t2); release 1.0: active 39.79% | 2a08d7d, signoff-18; 15e430d, signoff-12 |
 | memory BIST through the downlink, final netlist | every SRAM passes | all 14 SRAMs pass both tests, zero-delay simulation of the routed netlist; sign-off's gate-level runs pass (gatesim 20 of 20) | views-10; eco-load-2 | all 14 SRAMs pass both tests (BIST status 8000), zero-delay simulation of the routed netlist; sign-off's gate-level runs pass too (gatesim 20 of 20) | a72ad1c, views-9; 2a08d7d, signoff-18 |
 | whole sign-off command, every mode and corner | SIGNOFF PASS | not passed: signoff-19 failed electrical and record; on the chip of 663ccfb every check that ran passes (27, and LVS in lvs-19), DRC not run | signoff-19; eco-load-2 | SIGNOFF PASS with 30 checks, DRC with the kit's extra rules among them (the lock is compared by lock-2); release 1.0: 31 checks on its clean build | 2a08d7d, signoff-18; 15e430d, signoff-12 |
 | release bars (`signoff run --release`) | SIGNOFF PASS, nothing open | not run | \- | SIGNOFF PASS, 30 checks, signoff/pending empty (lock-2 passes the lock); release 1.0: 31 checks | c95167a, release-3, lock-2; 5decd57, release-1 |
@@ -501,6 +504,11 @@ On the chip with the output link on clk:
   which 663ccfb mends, and record. DRC has not run on the chip of
   663ccfb (LVS is clean, lvs-19), and `make signoff` of the commit with the linkreset run and
   the link stream check has not run.
+- signoff-19's wells deck marked one NW.b marker: two buffers stand
+  across the east edge of the west channel mouth's blockage box, 0.96 um
+  apart, and the fillers, placed with the boxes in, leave the gap empty.
+  The chip of 663ccfb has the same gap (run gap-1), so its DRC is expected
+  to fail there until the filler step fills such gaps without the boxes.
 - The clock skew is 0.518 ns against the limit of 0.6 ns (release 1.1:
   0.310 ns), with the latest clock pin a column SRAM's. The clock rule
   kept 39 of 50 spans across an SRAM row on this tree.
