@@ -186,4 +186,11 @@ utl::info FLW 98 "[llength $moved] clock buffers moved"
 set rerouted [roc_unroute_changes $block $before]
 utl::info FLW 99 "$rerouted nets to route again"
 roc_route_changes $::env(REPORTS_DIR)/9_1_hotspot_drc.rpt
+
+# this stage writes the database that sign-off reads, and every stage before
+# it takes its fillers out again, so the narrow gaps are filled here
+source [file join [file dirname [info script]] narrow_gaps.tcl]
+roc_fill_narrow_gaps $block
+global_connect
+check_placement
 write_db $::env(ROC_ODB_OUT)

@@ -53,7 +53,7 @@ STAGES = [
          needed=["ir/VDD.voltage.csv", "ir/VSS.voltage.csv"]),
     dict(name="hotspot", variant="hotspot",
          inputs=["flow/hotspot.tcl", "flow/hotspot_grid.tcl", "flow/routed_session.tcl", "flow/route_changes.tcl",
-                 "flow/routing_layers.tcl"]
+                 "flow/routing_layers.tcl", "flow/narrow_gaps.tcl"]
          + SEAL_AND_FILL, needed=FINAL + ["results/6_2_sealed.gds"]),
 ]
 NAMES = [stage["name"] for stage in STAGES]
