@@ -20,8 +20,10 @@ with the RTL of afde3e9, on the routed, sealed and filled chip after the
 ECO stage, and run signoff-8 the whole sign-off command on the same
 build, which gives SIGNOFF PASS. Run checks-6 is the project's scripts on
 the database of signoff-6, which differs from that of signoff-7 only in
-the chip fill. The hot-spot stage that follows adds supply straps and
-moves clock buffers, and changes nothing at the pins. Its figures name
+the chip fill. The hot-spot stage that follows adds supply straps,
+moves clock buffers and fills the gaps of one or two sites that the
+fillers leave beside the placement blockages, and changes nothing at the
+pins. Its figures name
 runs hotspot-2, signoff-11 and checks-8.
 
 Pinout

@@ -239,3 +239,36 @@ VSS   4.98 mV, 0.415%  6.06 mV, 0.505%   7.58 mV, 0.631%   2%
 ====  ===============  ================  ================  =====
 
 The caveat above on the spread of the BIST's current holds here too.
+
+bist-power-5 (the chip with the output link on clk)
+---------------------------------------------------
+
+`make bist-power bist-power-cases` of 160f57f in a clone with a build
+folder of its own whose flow results are those of signoff-20, with
+POWER_ODB and POWER_SPEF set to the final database and extracted
+parasitics of the chip of 160f57f, 17:22 to 18:03 UTC on 2026-12-26,
+beside the hot-spot stage's chip fill and the release bars (release-4)::
+
+  bist_power: bist window 1    119.42 mW total,   114.04 mW without pads, 100.0% of pins annotated
+  bist_power: bist window 2    119.46 mW total,   114.04 mW without pads, 100.0% of pins annotated
+  bist_power: bist whole run   103.52 mW total,    94.21 mW without pads, 100.0% of pins annotated
+  bist_power: virus run        120.44 mW total,    93.85 mW without pads, 100.0% of pins annotated
+  bist_power: total: bist window 2 119.46 mW against virus 120.44 mW, virus larger by 0.98 mW (0.8%)
+  bist_power: without pads: bist window 1 114.04 mW against virus 93.85 mW, bist larger by 20.19 mW (21.5%)
+  bist_power: core load of bist window 1 is 1.2151 times the virus's
+
+The failing case failed as it should (``saif_window: FAIL no BIST
+window``). As on release 1.1's chip, the BIST is the larger load without
+the pads, by 21.5%, and the virus the larger with them, by 0.8%.
+
+Scaled from this chip's own drop at the virus load (release-4: 0.55808%
+on VDD and 0.44725% on VSS of 1.2 V) by the core power ratio:
+
+====  ===============  ================  ================  =====
+Rail  Virus load       BIST load         1.25 x BIST load  Limit
+====  ===============  ================  ================  =====
+VDD   6.70 mV, 0.558%  8.14 mV, 0.678%   10.17 mV, 0.848%  2%
+VSS   5.37 mV, 0.447%  6.52 mV, 0.543%   8.15 mV, 0.679%   2%
+====  ===============  ================  ================  =====
+
+The caveat above on the spread of the BIST's current holds here too.

@@ -336,3 +336,161 @@ the boxes in, so no filler can take the gap. The probe predicts the same
 marker on the chip of 663ccfb, whose DRC has not run. The mend belongs
 to the filler step: gaps of two sites left next to a box must be filled
 without the box, or the cells kept out of the boxes.
+
+gap-2 and band-cells-2 (the narrow gaps filled)
+-----------------------------------------------
+
+160f57f makes the hot-spot stage, which writes the database that
+sign-off reads, put sg13g2_fill_1 or sg13g2_fill_2 into every gap of one
+or two sites between two core cells of a row once the fillers are
+placed (flow/narrow_gaps.tcl). gap-2 ran that procedure in an OpenROAD
+session on the final database of eco-load-2, the chip of 663ccfb, with
+the row probe of gap-1 widened to every gap under 1.44 um, before and
+after::
+
+  gap 0.48 at x 461.28 y 1134.0: wire24218 (sg13g2_buf_4) | wire24471 (sg13g2_buf_1)
+  gap 0.96 at x 501.12 y 1134.0: wire24480 (sg13g2_buf_1) | wire24225 (sg13g2_buf_8)
+  === 2 gaps under 1.44 um
+  [INFO FLW-0114] 2 narrow gaps took a filler
+  === 0 gaps under 1.44 um
+
+check_placement reported nothing. The gap of one site, at the west edge
+of the same box, leaves no NWell space, since the two NWells merge
+there, and it is filled as well.
+
+The hot-spot stage of 160f57f in signoff-20's build logged the same
+``2 narrow gaps took a filler``. band-cells-2, the script of band-cells-1
+(release 1.1) run by hand on that stage's final database with the row
+probe added, found no gap under 1.44 um, FILLER_GAP_0 (sg13g2_fill_1)
+and FILLER_GAP_1 (sg13g2_fill_2) between the cells above, and 20 cells
+other than fillers, decaps, pads and SRAMs that meet a box, measured
+from the box's nearer edge::
+
+  band_cells: 3 boxes
+  box 461.7 1130.48 501.7 1562.48 density 50.0 soft 0
+  box 1942.5 1130.48 1982.5 1562.48 density 50.0 soft 0
+  box 461.7 1701.26 1924.74 2001.26 density 10.0 soft 0
+  band_cells: 20 cells under the boxes
+
+Thirteen are in the east channel mouth (up to 4.38 um in), six in the
+west one, among them two of the ECO stage's SRAM output buffers (6.34
+and 7.30 um) and two buffers at 12.06 and 13.50 um (wire24473 and
+wire24472), and one antenna diode is in the band above the row-axis
+SRAMs (1.64 um). They are 7 sg13g2_buf_1, 3 sg13g2_o21ai_1, 2
+sg13g2_inv_1, 2 sg13g2_nand2_1, 2 sg13g2_buf_4, 1 sg13g2_a21oi_1, 1
+sg13g2_nor2_1, 1 sg13g2_antennanp and 1 sg13g2_dlygate4sd3_1. Sign-off's
+placement check passes them (release-4), and the release bars' wells
+deck marked nothing.
+
+release-4 (the release bars on the chip of 160f57f)
+---------------------------------------------------
+
+The first `make NUM_CORES=8 signoff` of 160f57f (signoff-20) ran in a
+clone with a copy of eco-load-2's build folder. Every stage up to eco
+was kept by its stamp; ir-before and the hot-spot stage ran again, since
+the testbench, design.json, signoff/pending and the hot-spot stage's
+inputs had changed, from 16:55 to 17:51, the chip fill taking the last
+half hour. `make release` of e7bb847 (160f57f with signoff/pending
+emptied) ran beside it on the same build from 17:51 to 18:33::
+
+  PASS  electrical   28 of 28 items passed, 454 s
+  PASS  slack        63 of 63 items passed, 470 s
+  PASS  ir           2 of 2 items passed, 1234 s
+  PASS  drc          3 of 3 items passed, 2154 s
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+          note: not counted: 1207 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+  PASS  lvs          20 of 20 items passed, 2462 s
+  PASS  record       19 of 19 items passed, 0 s
+  figures: ... power_mw=119.78 period_ns=7.5 setup_slack_ns=0.3458 hold_slack_ns=0.10103 timed_endpoints=63425 exceptions=22 excepted_endpoints=984 max_delays_ns=7.5 multicycles=3
+  SIGNOFF PASS roc_chip: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Every check of the release bars passes with nothing open. The drop is
+0.55808% (6.70 mV) on VDD and 0.44725% (5.37 mV) on VSS, the density
+deck reads 39.81% active with no marker, the wells deck marks nothing,
+and runs/signoff.csv (eco-load-2) holds every figure within 2%. The
+release bars leave out the kit's extra DRC decks for a design of this
+size; the whole command runs them.
+
+signoff-20's own command was stopped at 18:21 by the kernel's
+out-of-memory killer (12.6 GB resident), with its DRC running: the two
+commands, each holding about 12 GB, their DRC decks and the project's
+scripts beside them did not fit in the machine's 47 GB. Its scripts
+beside the command had passed reset_x, the clock tree and scan by then.
+The release bars' command was not touched. signoff-21 below is the
+whole `make signoff` again, alone.
+
+link-stream-3 (the link stream on the chip of 160f57f)
+------------------------------------------------------
+
+`make link-stream link-stream-cases` of 160f57f in a clone whose flow
+results are signoff-20's, on the chip of 160f57f (final database and the
+flow's extracted parasitics), 17:21 to 17:57, and its failing cases
+after it::
+
+  link_stream: PASS slow_1p08V_125C resets: 8969 out_clk rises, 1100 words, out_clk 6.710 to 6.710 ns later
+  link_stream: PASS slow_1p08V_125C resets: 7221 crossing changes at the same clk edges
+  link_stream: PASS slow_1p08V_125C workload: 6633 out_clk rises, 2239 words, out_clk 6.710 to 6.710 ns later
+  link_stream: PASS slow_1p08V_125C workload: 7285 crossing changes at the same clk edges
+  link_stream: PASS fast_1p32V_m40C resets: 8969 out_clk rises, 1100 words, out_clk 2.799 to 2.799 ns later
+  link_stream: PASS fast_1p32V_m40C resets: 7221 crossing changes at the same clk edges
+  link_stream: PASS fast_1p32V_m40C workload: 6633 out_clk rises, 2239 words, out_clk 2.799 to 2.799 ns later
+  link_stream: PASS fast_1p32V_m40C workload: 7285 crossing changes at the same clk edges
+
+This is the target with its defaults end to end (the resets run
+compared up to 135 us), on the chip that carries the five SRAM output
+buffers. Its SDFs hold 2,888 (slow) and 2,945 (fast) wire delays of
+0.02 ns and more. Both failing cases fail as they should::
+
+  link_stream: FAIL moved word: line 125, RTL 2032500 1 1 1c9b, netlist 2039210 0 0 0000
+  link_stream: FAIL moved crossing: crossing change 3, RTL clk edge 172: 1 0 0 0 1 1 0 0, netlist clk edge 173: 1 0 0 0 1 1 0 0
+
+signoff-21, checks-17 and views-11 (the project's scripts on the chip of 160f57f)
+---------------------------------------------------------------------------------
+
+signoff-21 is `make NUM_CORES=8 signoff` of 160f57f again, alone, on
+signoff-20's build, from 18:34 UTC: every stage is kept by its stamp,
+and the whole command and the project's scripts run. checks-17 are the
+scripts that it runs beside the command. views-11 ran the steps after
+the command (the IR limit, the hot-spot comparison, the maps, the BIST
+on the final netlist and the views) from 18:35 in a clone of 160f57f
+whose flow results are signoff-20's, on release-4's drop analysis, since
+signoff-21's own had not ended. Each script runs with its failing case:
+
+=====================  =====================================================  ==================================
+Script                 Result                                                 Failing case
+=====================  =====================================================  ==================================
+reset_x                82 checks in reset, 1,797 after release, 0 failed      89 failed, FAIL
+clock_tree             insertion 3.095 ns (limit 3.5), skew 0.518 ns (0.6)    fails a limit below its insertion
+scan_shift             16 of 16 chains, 6,776 flops, 0 mismatches             chains 3, 5 and 12 fail
+virus_power            virus 120.44 mW against workload 111.89 mW (+7.6%);    swapped runs FAIL
+                       93.85 against 91.97 mW without the pads (+2.0%)
+IR limit               VDD 0.558% (6.70 mV), VSS 0.447% (5.37 mV)             a pin at 2.5% and a broken line
+hot-spot comparison    74 of 74 VDD and 29 of 29 VSS hot spots cleared, none  a spot left, a broken rail
+                       new
+bist_final             all 14 SRAMs pass on the final netlist                 one SRAM broken, fails alone
+views                  every view built and not empty                         \-
+=====================  =====================================================  ==================================
+
+checks-17 gave the first four rows and the failing cases of the
+hot-spot comparison and of bist_final, views-11 the rest. Every figure equals
+that of checks-16 and views-10 on the chip of 663ccfb. Timing of the
+views (OpenRCX parasitics of the final database, 5% OCV), slow and fast
+corners, from build/views/INDEX.txt::
+
+  liberty  mode   corner              setup      TNS viol.     hold      TNS viol.  slew   cap  fan.
+  flow     func   slow_1p08V_125C     0.346    0.000     0    0.273    0.000     0    19    19     0
+  flow     func   fast_1p32V_m40C     2.693    0.000     0    0.101    0.000     0     0     0     0
+  flow     shift  slow_1p08V_125C     2.213    0.000     0    0.200    0.000     0    19    19     0
+  flow     shift  fast_1p32V_m40C     6.601    0.000     0    0.101    0.000     0     0     0     0
+  kit      func   slow_1p08V_125C     0.226    0.000     0    0.242    0.000     0    19    19     0
+  kit      func   fast_1p32V_m40C     2.661    0.000     0    0.083    0.000     0     0     0     0
+  kit      shift  slow_1p08V_125C     2.197    0.000     0    0.171    0.000     0    19    19     0
+  kit      shift  fast_1p32V_m40C     6.588    0.000     0    0.083    0.000     0     0     0     0
+
+Mode bist reads as func. The 19 slew and capacitance pins are the
+output pads' board-facing pins, as on earlier chips. The VDD maps of
+views-11, before and after the hot-spot stage, have the same pixels as
+those committed for the chip of 663ccfb (runs/ir_hotspots.rst); only the
+path in their comment differs.
+
+The whole command of signoff-21 had not ended when this was written.

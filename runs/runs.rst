@@ -125,7 +125,7 @@ hotspot-5      2c999c0   hot-spot stage      \-         \-         \-      \-   
 bench-3        cc7cbc3   bench, ten runs     \-         \-         \-      \-        \-     16 of 16 items   output_link.rst
 link-sta-1     cc7cbc3   link port timing    +3.40 (k)  \-         1.43    \-        \-     \-               output_link.rst
 linkreset-1    f0c5636   linkreset run (j)   \-         \-         \-      \-        \-     20 of 48 fail    output_link.rst
-signoff-19     46b952d   whole make signoff  +0.353     0          0.102   0         @D@    2 checks fail    output_link.rst
+signoff-19     46b952d   whole make signoff  +0.353     0          0.102   0         \-     2 checks fail    output_link.rst
 record-6       46b952d   record, 10 checks   +0.353     0          0.102   \-        \-     926,485 um2      output_link.rst
 probe-link-1   46b952d   cycle figures       \-         \-         \-      \-        \-     \-               output_link.rst
 bench-4        (j)       bench, 11 runs      \-         \-         \-      \-        \-     17 of 17 items   output_link.rst
@@ -137,6 +137,15 @@ checks-16      663ccfb   project scripts     \-         \-         \-      \-   
 views-10       663ccfb   IR, maps, views     +0.346     0          0.101   \-        \-     kit +0.226 ns    output_link.rst
 lvs-19         663ccfb   LVS                 \-         \-         \-      \-        \-     20 items         output_link.rst
 gap-1          663ccfb   row gaps, probe     \-         \-         \-      \-        1 (l)  1 gap of 0.96    output_link.rst
+gap-2          160f57f   row gaps, mended    \-         \-         \-      \-        \-     0 gaps left      output_link.rst
+signoff-20     160f57f   make signoff (m)    \-         \-         \-      \-        \-     command stopped  output_link.rst
+release-4      e7bb847   release bars        +0.346     0          0.101   \-        0      30 checks        output_link.rst
+band-cells-2   160f57f   blockage boxes      \-         \-         \-      \-        \-     20 cells         output_link.rst
+link-stream-3  160f57f   link stream, final  \-         \-         \-      \-        \-     8 of 8 pass      output_link.rst
+bist-power-5   160f57f   BIST power          \-         \-         \-      \-        \-     \-               bist_power.rst
+views-11       160f57f   IR, maps, views     +0.346     0          0.101   \-        \-     kit +0.226 ns    output_link.rst
+signoff-21     160f57f   whole make signoff  \-         \-         \-      \-        \-     not ended        output_link.rst
+checks-17      160f57f   project scripts     \-         \-         \-      \-        \-     0.518 ns skew    output_link.rst
 =============  ========  ==================  =========  =========  ======  ========  =====  ===============  =====================
 
 (a) A trial global route of the place-1 netlist, not of place-2.
@@ -183,6 +192,10 @@ out_clk, not the chip's worst path.
 
 (l) The NW.b marker of signoff-19's wells deck, on the chip of 46b952d;
 the probe finds the same gap on the chip of 663ccfb.
+
+(m) `make signoff` of 160f57f on a copy of eco-load-2's build, which
+redid the ir-before and hot-spot stages; its command was stopped by the
+kernel's out-of-memory killer beside release-4.
 
 signoff-15 is `make signoff` of 0952308 in a fresh clone with an empty
 build folder; its row gives sign-off's timing sessions and global

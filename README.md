@@ -11,7 +11,7 @@ The chip is one flat level, `roc_chip` (pad ring and core), in IHP SG13G2:
 a core clock of 133.33 MHz, twelve 256x16 candidate SRAMs, two 256x32 FIFO
 SRAMs and 100 pads on a die of 2692 um square.
 
-![routed chip after the hot-spot stage, the output link on clk: design of 46b952d with the ECO and hot-spot stages of 663ccfb, run eco-load-2](runs/layout.png)
+![routed chip after the hot-spot stage, release 1.2 with the output link on clk: the chip of 160f57f, run signoff-20 (the picture equals that of eco-load-2's chip)](runs/layout.png)
 
 The documents are in doc/: the specification (`doc/spec.rst`), the
 interface (`doc/interface.rst`), the integration notes
@@ -20,58 +20,60 @@ runs/ holds the table of runs and their records.
 
 ## Status
 
-The output link runs on clk. Its registers load at the clk edges where
-the divider rises, with the divider phase as their load enable, and a
-word whose upper half has left is finished when a link reset takes
-effect meanwhile (commits cc7cbc3 and 46b952d, *Karachi-ROC design
-review*, DR-16 to DR-18). Until then the link ran on clk_div2, a clock
-made by the divider register. In zero-delay simulation it sampled the
-core one cycle ahead of the chip, and a link reset could cut a word and
-lose its point uncounted. The chip has been built again, and it is not
-signed off yet.
+Release 1.2 is commit e7bb847, the chip of 160f57f with the output link
+on clk. The link's registers load at the clk edges where the divider
+rises, with the divider phase as their load enable, and a word whose
+upper half has left is finished when a link reset takes effect
+meanwhile (commits cc7cbc3 and 46b952d, *Karachi-ROC design review*,
+DR-16 to DR-18). Until then the link ran on clk_div2, a clock made by
+the divider register. In zero-delay simulation it sampled the core one
+cycle ahead of the chip, and a link reset could cut a word and lose its
+point uncounted. e7bb847 is 160f57f with signoff/pending emptied.
 
-`make signoff` of 46b952d from an empty build folder (run signoff-19)
-built the chip in 2 hours 19 minutes and ran the whole command. Every
-check that had ended when this was written passes but two: electrical,
-where a data output of a column SRAM carries 65.62 fF at the slow corner
-against the 64 fF of its Liberty, and record, because the figures moved
-with the new chip. LVS is clean (20 items), setup is +0.353 ns and hold
-+0.102 ns in every mode and corner, and the IR drop is 0.558% on VDD
-and 0.447% on VSS. Its DRC had not ended, but its wells deck had
-marked one NW.b marker, at a two-site gap without a filler where two
-buffers stand across the edge of a channel-mouth blockage box (run
-gap-1; see Open items).
+`make release` of e7bb847 (run release-4) passed the release bars with
+nothing open: SIGNOFF PASS with 30 checks. Setup is +0.346 ns and hold
++0.101 ns in every mode and corner, electrical 28 of 28, the IR drop
+0.558% on VDD and 0.447% on VSS, DRC clean (active 39.81%, no density
+marker), LVS clean in 20 items, and every recorded figure within 2% of
+runs/signoff.csv. The release bars leave out the kit's extra DRC decks
+at this size. The project's scripts beside the command pass on the same
+chip (checks-17): clock insertion 3.095 ns and skew 0.518 ns, scan 16 of
+16, and the virus above the workload. The steps after the command pass on
+release-4's drop analysis (views-11): every hot spot is cleared, all 14
+SRAMs pass the BIST on the final netlist, and with the kit's current
+standard-cell Liberty setup is +0.226 ns and hold +0.083 ns. The link
+stream of the RTL equals the final netlist's with sign-off delays at the
+slow and fast corners (link-stream-3).
 
-The ECO stage of 663ccfb buffers every SRAM output whose net carries
-more than 80% of that limit (five outputs on this chip). The ECO and
-hot-spot stages of that commit, run again on a copy of signoff-19's
-build (run eco-load-2), give a chip on which every check of the command but DRC,
-LVS and the lock passes (27 checks): setup +0.346 ns, hold +0.101 ns,
-electrical 28 of 28, IR drop 0.558% and 0.447%, and the project's
-scripts beside the command pass with clock insertion 3.095 ns and skew
-0.518 ns (checks-16). The steps after the command pass too (views-10):
-every hot spot is cleared, all 14 SRAMs pass the BIST on the final
-netlist, and with the kit's current standard-cell Liberty setup is
-+0.226 ns and hold +0.083 ns. runs/signoff.csv holds that chip's figures
-(run eco-load-2).
+What is not signed off: the whole command, which adds the kit's extra
+DRC decks (about 4.3 hours), had not ended on this chip when this was
+written. signoff-20, the first `make signoff` of 160f57f, built the chip
+and was stopped by the kernel's out-of-memory killer beside release-4,
+and signoff-21, the same `make signoff` alone, started at 18:34 UTC.
+The chip was not built by one flow from an empty build folder: its
+stages up to post-route are those of `make signoff` of 46b952d from an
+empty build folder (signoff-19), its ECO stage that of 663ccfb on a copy
+of that build (eco-load-2), and its ir-before and hot-spot stages those
+of 160f57f (signoff-20). Each of those stages has the stamp that
+160f57f gives it, so its inputs are those of 160f57f. The commits after
+the release change signoff/pending, an input of the ir-before stage, so
+a build of main redoes the ir-before and hot-spot stages. The other open
+items are listed under Open items and in signoff/pending.
 
-LVS of that chip is clean in 20 items (run lvs-19).
+160f57f makes the hot-spot stage fill every gap of one or two sites
+between two core cells, which the fillers leave beside the placement
+blockages' boxes. One such gap gave signoff-19's wells deck an NW.b
+marker (gap-1); the chip of 160f57f has none left (gap-2,
+band-cells-2), and release-4's wells deck marks nothing.
 
-What is not signed off: no whole command has passed on a chip with the
-output link on clk. DRC has not run on the chip of 663ccfb, and `make signoff` of the commit that holds the testbench's linkreset
-run, the link stream check and these records has not run. Those change
-inputs of the ir-before stage, so a build of main redoes the ir-before
-and hot-spot stages. The other open items are listed under Open items
-and in signoff/pending.
-
-On the chip of 663ccfb the hot-spot stage (`make hotspot`) adds 84
-TopMetal1 and TopMetal2 straps (11 cut back at the pads' feeds) with
-5,663 via stacks through the IR hot spots, and moves 29 clock buffers,
-on the routed database of the ECO stage (run eco-load-2).
+On this chip the hot-spot stage adds 84 TopMetal1 and TopMetal2 straps
+(11 cut back at the pads' feeds) with 5,663 via stacks through the IR
+hot spots, and moves 29 clock buffers, on the routed database of the ECO
+stage (signoff-20).
 
 The die is 2,692 um square (7.25 mm2) with 100 pads, and the core is
-1,990 um square (3.96 mm2). Cells and SRAMs took 34.3% of the core after
-routing at freeze (the limit is 52%).
+1,990 um square (3.96 mm2). Cells and SRAMs take 34.4% of the core after
+routing (the limit is 52%, release-4).
 
 Release 1.1 is commit c95167a, and release 1.0 is commit 5decd57 (see
 their sections below). Both chips have the output link on clk_div2,
@@ -79,12 +81,12 @@ with the two faults above.
 
 ## Targets and measured results
 
-The column of the output link on clk holds the figures of the chip of
-663ccfb: the design of 46b952d, whose stages up to post-route are those
-of `make signoff` of 46b952d from an empty build folder (signoff-19),
-with the ECO and hot-spot stages of 663ccfb run again on that build
-(eco-load-2, checks-16 and views-10). Runs named signoff-19 are of the
-chip before the SRAM output buffers. The rest of the table is of the
+The column of release 1.2 holds the figures of the chip of 160f57f
+(release 1.2 is that commit with signoff/pending emptied): the release
+bars (release-4), the project's scripts beside the command (checks-17),
+the steps after it (views-11), the link stream (link-stream-3) and the
+BIST power (bist-power-5). Runs named signoff-19 are of the chip of
+46b952d, before the SRAM output buffers. The rest of the table is of the
 chips with the output link on clk_div2.
 
 Each figure names the commit of the RTL it was measured on, the commit
@@ -104,38 +106,38 @@ the build of 18fea22) and have not been measured again. Figures
 from placement or from the tree use estimated parasitics and are
 estimates.
 
-| Target | Limit | Output link on clk, chip of 663ccfb | Run | Release 1.1 and earlier chips | Commit, run |
+| Target | Limit | Release 1.2, chip of 160f57f | Run | Release 1.1 and earlier chips | Commit, run |
 |---|---|---|---|---|---|
-| hit interval per axis (bench_hit_cycles) | <= 2.0 core cycles | 2.00 | eco-load-2 | 2.00 | e5932ae, 2a08d7d, signoff-18; afde3e9, signoff-11 |
-| bin interval (bench_bin_cycles) | <= 2.0 core cycles | 2.00 | eco-load-2 | 2.00 | e5932ae, 2a08d7d, signoff-18; afde3e9, signoff-11 |
-| output rate (bench_output_mpts) | >= 33.3 M points/s | 33.33 | eco-load-2 | 33.33 | e5932ae, 2a08d7d, signoff-18; afde3e9, signoff-11 |
-| coverage, lines and branches | >= 90% each | 99.8%, 99.8% (packer lines 555 and 556 not reached) | eco-load-2 | 99.8%, 99.8% (packer lines 555 and 556 not reached) | afde3e9, signoff-11 |
-| mutants caught, all and control | >= 85%, >= 70% | 100%, 95% (the survivor proved equivalent by proof-1) | eco-load-2 | 100%, 95% (1 survivor, proved equivalent by proof-1) | cdca1c2, mutants-1 |
-| cells, synthesis | about 31,000 (early estimate), ceiling 62,000 | 56,861 with the signal pads | eco-load-2 | 56,851 with the signal pads (release 1.0: 56,761 standard cells, 56,833 with the pads), planned size corrected in the specification | e5932ae, record-4; afde3e9, size-1 |
-| outline, die area (goal at RTL freeze) | <= 7,250,000 um2 | 7,246,864 um2 (2,692 um square) | eco-load-2 | 7,246,864 um2 (2,692 um square) | afde3e9, signoff-11 |
-| core utilization after routing | <= 52% | not measured again; cell area 926,558 um2 (release 1.1: 933,117 um2) | eco-load-2 | 34.3% (cells and SRAMs) | afde3e9, signoff-11 |
-| setup, every mode, slow corner with OCV | >= 0 | +0.346 ns, the worst of every mode; signoff-19's chip before the SRAM output buffers +0.353 ns | eco-load-2; signoff-19 | +0.250 ns, the worst of every mode (+0.24974 ns); signoff-15's chip +0.279 ns (func and bist), +2.384 ns (shift); flow-kit-1's chip +0.299 ns; release 1.0: +0.070 ns | 2a08d7d, signoff-18; c95167a, release-3; 0952308, signoff-15 |
-| setup with the kit's current standard-cell Liberty, slow corner | >= 0 | +0.226 ns (func and bist), +2.197 ns (shift) | views-10 | +0.087 ns (func and bist), +2.382 ns (shift); signoff-15's chip +0.116 ns; release 1.0's chip: -0.089 ns | a72ad1c, views-9; 0952308, kit-liberty-3; f2df201, kit-liberty-1 |
-| hold, every mode, slow and fast | >= 0 | +0.101 ns, the worst of every mode and corner | eco-load-2 | +0.110 ns, the worst of every mode and corner (+0.10995 ns); signoff-15's chip +0.101 ns (fast corner, func and bist), +0.137 ns (shift) | 2a08d7d, signoff-18; c95167a, release-3; 0952308, signoff-15 |
-| hold with the kit's current standard-cell Liberty | >= 0 | +0.083 ns (fast corner, every mode), +0.242 ns at the slow corner | views-10 | +0.061 ns (fast corner, func and bist), +0.107 ns (shift), +0.317 ns at the slow corner; signoff-15's chip +0.052 ns | a72ad1c, views-9; 0952308, kit-liberty-3 |
-| slew, capacitance and fanout | Liberty and SDC limits | met in every mode and corner (electrical 28 of 28), clock slew 88 ps at the typical corner; signoff-19's chip failed capacitance on one SRAM output (65.62 fF against 64 fF) | eco-load-2; signoff-19 | met in every mode and corner (electrical 28 of 28), clock slew within 150 ps at the typical corner (flow-kit-1's chip: 188.84 ps on two clock pins) | 2a08d7d, signoff-18; 0952308, signoff-15 |
-| clock insertion from the pad, routed | <= 3.5 ns | 3.095 ns | checks-16 | 2.693 ns; signoff-15's chip 2.710 ns (3.057 ns before the hot-spot stage); release 1.0: 2.802 ns | 2a08d7d, checks-14; 1e273a4, checks-13; 0952308, checks-12 |
-| clock skew, routed | <= 0.6 ns | 0.518 ns | checks-16 | 0.310 ns (0.669 ns before the hot-spot stage, tree-eco-1, on the same tree); flow-kit-1's chip missed with 0.630 ns; release 1.0: 0.371 ns | 2a08d7d, checks-14; 1e273a4, checks-13; 0952308, tree-eco-1 |
-| static IR drop per rail at the virus load | <= 1.6% | VDD 0.558% (6.70 mV), VSS 0.447% (5.37 mV), sign-off's analysis | eco-load-2 | VDD 0.540% (6.48 mV), VSS 0.415% (4.98 mV), sign-off's analysis (ir 2 of 2) and the project's IR script on its rail voltages; 0.649% and 0.501% before the hot-spot stage | 2a08d7d, signoff-18; a72ad1c, views-9 |
-| the same at 1.25 times the virus load | <= 2% | VDD 0.698%, VSS 0.559% (scaled) | eco-load-2 | VDD 0.675%, VSS 0.519% (static drop scales with the load current) | a72ad1c, views-9 |
-| IR hot spots cleared | every tile at or above 90% of the old worst falls below it, no other rises | 74 of 74 on VDD, 29 of 29 on VSS, none new (`make check-hotspots`) | views-10 | 68 of 68 on VDD, 63 of 63 on VSS, none new (`make check-hotspots`, runs/ir_hotspots_table_release11.rst) | a72ad1c, views-9 |
-| BIST power against the virus, without the pads | the IR sign-off stands on the virus | not measured again | \- | the BIST draws 21.7% more (112.61 against 92.51 mW), the virus 0.5% more with the pads; drop at 1.25 times the BIST load scaled to 0.822% VDD, 0.631% VSS | 2a08d7d, bist-power-4 (signoff-15's chip 21.7%, bist-power-3; release 1.0's chip 21.6%, bist-power-1) |
-| virus power above the sustained workload, total | virus > workload | +8.55 mW (120.44 against 111.89 mW) | checks-16 | +8.01 mW (118.67 against 110.66 mW) | 2a08d7d, checks-14; 1e273a4, checks-13 |
-| the same without the pads | virus > workload | +1.88 mW (93.85 against 91.97 mW) | checks-16 | +1.84 mW (92.51 against 90.67 mW) | 2a08d7d, checks-14; 1e273a4, checks-13 |
-| scan shift through every chain | 16 chains pass | 16 of 16, 6,776 flops, routed netlist | checks-16 | 16 of 16, 6,778 flops, routed netlist | 2a08d7d, checks-14; 1e273a4, checks-13 |
-| no unknown control output after reset | none | none | checks-16 | none | 2a08d7d, checks-14; 1e273a4, checks-13 |
-| LVS of the GDS | clean | clean, 20 items | lvs-19 | clean, 20 items | 2a08d7d, signoff-18; c95167a, release-3; 15e430d, signoff-12 |
-| DRC of the GDS | clean | not run on this chip; on signoff-19's chip it had not ended when this was written, and its wells deck marked one NW.b, which the chip of 663ccfb shares (gap-1) | signoff-19; gap-1 | clean, every deck with the kit's extra rules (1,207 Pad.fR markers of the kit's bond pads, which sign-off does not count); density: active 39.83%, no density marker (signoff-16's chip of 0952308 failed AFil.g2 at 24.18% and 24.31%, release-t2); release 1.0: active 39.79% | 2a08d7d, signoff-18; 15e430d, signoff-12 |
-| memory BIST through the downlink, final netlist | every SRAM passes | all 14 SRAMs pass both tests, zero-delay simulation of the routed netlist; sign-off's gate-level runs pass (gatesim 20 of 20) | views-10; eco-load-2 | all 14 SRAMs pass both tests (BIST status 8000), zero-delay simulation of the routed netlist; sign-off's gate-level runs pass too (gatesim 20 of 20) | a72ad1c, views-9; 2a08d7d, signoff-18 |
-| whole sign-off command, every mode and corner | SIGNOFF PASS | not passed: signoff-19 failed electrical and record; on the chip of 663ccfb every check that ran passes (27, and LVS in lvs-19), DRC not run | signoff-19; eco-load-2 | SIGNOFF PASS with 30 checks, DRC with the kit's extra rules among them (the lock is compared by lock-2); release 1.0: 31 checks on its clean build | 2a08d7d, signoff-18; 15e430d, signoff-12 |
-| release bars (`signoff run --release`) | SIGNOFF PASS, nothing open | not run | \- | SIGNOFF PASS, 30 checks, signoff/pending empty (lock-2 passes the lock); release 1.0: 31 checks | c95167a, release-3, lock-2; 5decd57, release-1 |
-| link reset against words in flight | every word whole or not at all, every point delivered or counted | 48 of 48 episodes pass, every core cycle of the word pattern; 20 of 48 fail on release 1.1's RTL | bench-4; linkreset-1 | not tested | \- |
-| link stream of the RTL against the netlist with sign-off delays | equal | equal at the slow and fast corners, resets (to 135 us) and workload runs, on the chip of signoff-19 | link-stream-2 | not tested | \- |
+| hit interval per axis (bench_hit_cycles) | <= 2.0 core cycles | 2.00 | release-4 | 2.00 | e5932ae, 2a08d7d, signoff-18; afde3e9, signoff-11 |
+| bin interval (bench_bin_cycles) | <= 2.0 core cycles | 2.00 | release-4 | 2.00 | e5932ae, 2a08d7d, signoff-18; afde3e9, signoff-11 |
+| output rate (bench_output_mpts) | >= 33.3 M points/s | 33.33 | release-4 | 33.33 | e5932ae, 2a08d7d, signoff-18; afde3e9, signoff-11 |
+| coverage, lines and branches | >= 90% each | 99.8%, 99.8% (packer lines 555 and 556 not reached) | release-4 | 99.8%, 99.8% (packer lines 555 and 556 not reached) | afde3e9, signoff-11 |
+| mutants caught, all and control | >= 85%, >= 70% | 100%, 95% (the survivor proved equivalent by proof-1) | release-4 | 100%, 95% (1 survivor, proved equivalent by proof-1) | cdca1c2, mutants-1 |
+| cells, synthesis | about 31,000 (early estimate), ceiling 62,000 | 56,861 with the signal pads | release-4 | 56,851 with the signal pads (release 1.0: 56,761 standard cells, 56,833 with the pads), planned size corrected in the specification | e5932ae, record-4; afde3e9, size-1 |
+| outline, die area (goal at RTL freeze) | <= 7,250,000 um2 | 7,246,864 um2 (2,692 um square) | release-4 | 7,246,864 um2 (2,692 um square) | afde3e9, signoff-11 |
+| core utilization after routing | <= 52% | 34.4% (cells and SRAMs); cell area 926,558 um2 (release 1.1: 933,117 um2) | release-4 | 34.3% (cells and SRAMs) | afde3e9, signoff-11 |
+| setup, every mode, slow corner with OCV | >= 0 | +0.346 ns, the worst of every mode (+0.3458 ns); signoff-19's chip before the SRAM output buffers +0.353 ns | release-4; signoff-19 | +0.250 ns, the worst of every mode (+0.24974 ns); signoff-15's chip +0.279 ns (func and bist), +2.384 ns (shift); flow-kit-1's chip +0.299 ns; release 1.0: +0.070 ns | 2a08d7d, signoff-18; c95167a, release-3; 0952308, signoff-15 |
+| setup with the kit's current standard-cell Liberty, slow corner | >= 0 | +0.226 ns (func and bist), +2.197 ns (shift) | views-11 | +0.087 ns (func and bist), +2.382 ns (shift); signoff-15's chip +0.116 ns; release 1.0's chip: -0.089 ns | a72ad1c, views-9; 0952308, kit-liberty-3; f2df201, kit-liberty-1 |
+| hold, every mode, slow and fast | >= 0 | +0.101 ns, the worst of every mode and corner (+0.10103 ns) | release-4 | +0.110 ns, the worst of every mode and corner (+0.10995 ns); signoff-15's chip +0.101 ns (fast corner, func and bist), +0.137 ns (shift) | 2a08d7d, signoff-18; c95167a, release-3; 0952308, signoff-15 |
+| hold with the kit's current standard-cell Liberty | >= 0 | +0.083 ns (fast corner, every mode), +0.242 ns at the slow corner | views-11 | +0.061 ns (fast corner, func and bist), +0.107 ns (shift), +0.317 ns at the slow corner; signoff-15's chip +0.052 ns | a72ad1c, views-9; 0952308, kit-liberty-3 |
+| slew, capacitance and fanout | Liberty and SDC limits | met in every mode and corner (electrical 28 of 28), clock slew 88 ps at the typical corner; signoff-19's chip failed capacitance on one SRAM output (65.62 fF against 64 fF) | release-4; signoff-19 | met in every mode and corner (electrical 28 of 28), clock slew within 150 ps at the typical corner (flow-kit-1's chip: 188.84 ps on two clock pins) | 2a08d7d, signoff-18; 0952308, signoff-15 |
+| clock insertion from the pad, routed | <= 3.5 ns | 3.095 ns | checks-17 | 2.693 ns; signoff-15's chip 2.710 ns (3.057 ns before the hot-spot stage); release 1.0: 2.802 ns | 2a08d7d, checks-14; 1e273a4, checks-13; 0952308, checks-12 |
+| clock skew, routed | <= 0.6 ns | 0.518 ns | checks-17 | 0.310 ns (0.669 ns before the hot-spot stage, tree-eco-1, on the same tree); flow-kit-1's chip missed with 0.630 ns; release 1.0: 0.371 ns | 2a08d7d, checks-14; 1e273a4, checks-13; 0952308, tree-eco-1 |
+| static IR drop per rail at the virus load | <= 1.6% | VDD 0.558% (6.70 mV), VSS 0.447% (5.37 mV), sign-off's analysis, and the project's IR limit on its rail voltages | release-4; views-11 | VDD 0.540% (6.48 mV), VSS 0.415% (4.98 mV), sign-off's analysis (ir 2 of 2) and the project's IR script on its rail voltages; 0.649% and 0.501% before the hot-spot stage | 2a08d7d, signoff-18; a72ad1c, views-9 |
+| the same at 1.25 times the virus load | <= 2% | VDD 0.698%, VSS 0.559% (scaled) | release-4 | VDD 0.675%, VSS 0.519% (static drop scales with the load current) | a72ad1c, views-9 |
+| IR hot spots cleared | every tile at or above 90% of the old worst falls below it, no other rises | 74 of 74 on VDD, 29 of 29 on VSS, none new (`make check-hotspots`) | views-11 | 68 of 68 on VDD, 63 of 63 on VSS, none new (`make check-hotspots`, runs/ir_hotspots_table_release11.rst) | a72ad1c, views-9 |
+| BIST power against the virus, without the pads | the IR sign-off stands on the virus | the BIST draws 21.5% more (114.04 against 93.85 mW), the virus 0.8% more with the pads; drop at 1.25 times the BIST load scaled to 0.848% VDD, 0.679% VSS | bist-power-5 | the BIST draws 21.7% more (112.61 against 92.51 mW), the virus 0.5% more with the pads; drop at 1.25 times the BIST load scaled to 0.822% VDD, 0.631% VSS | 2a08d7d, bist-power-4 (signoff-15's chip 21.7%, bist-power-3; release 1.0's chip 21.6%, bist-power-1) |
+| virus power above the sustained workload, total | virus > workload | +8.55 mW (120.44 against 111.89 mW) | checks-17 | +8.01 mW (118.67 against 110.66 mW) | 2a08d7d, checks-14; 1e273a4, checks-13 |
+| the same without the pads | virus > workload | +1.88 mW (93.85 against 91.97 mW) | checks-17 | +1.84 mW (92.51 against 90.67 mW) | 2a08d7d, checks-14; 1e273a4, checks-13 |
+| scan shift through every chain | 16 chains pass | 16 of 16, 6,776 flops, routed netlist | checks-17 | 16 of 16, 6,778 flops, routed netlist | 2a08d7d, checks-14; 1e273a4, checks-13 |
+| no unknown control output after reset | none | none | checks-17 | none | 2a08d7d, checks-14; 1e273a4, checks-13 |
+| LVS of the GDS | clean | clean, 20 items | release-4 | clean, 20 items | 2a08d7d, signoff-18; c95167a, release-3; 15e430d, signoff-12 |
+| DRC of the GDS | clean | clean without the kit's extra decks, which the release bars leave out at this size (1,207 Pad.fR markers of the kit's bond pads, which sign-off does not count); density: active 39.81%, no density marker; the whole command's run with the extra decks had not ended when this was written | release-4; signoff-21 | clean, every deck with the kit's extra rules (1,207 Pad.fR markers of the kit's bond pads, which sign-off does not count); density: active 39.83%, no density marker (signoff-16's chip of 0952308 failed AFil.g2 at 24.18% and 24.31%, release-t2); release 1.0: active 39.79% | 2a08d7d, signoff-18; 15e430d, signoff-12 |
+| memory BIST through the downlink, final netlist | every SRAM passes | all 14 SRAMs pass both tests (BIST status 8000), zero-delay simulation of the routed netlist; sign-off's gate-level runs pass (gatesim 22 of 22) | views-11; release-4 | all 14 SRAMs pass both tests (BIST status 8000), zero-delay simulation of the routed netlist; sign-off's gate-level runs pass too (gatesim 20 of 20) | a72ad1c, views-9; 2a08d7d, signoff-18 |
+| whole sign-off command, every mode and corner | SIGNOFF PASS | not passed yet: signoff-20's command was stopped by the out-of-memory killer; signoff-21 had not ended when this was written | signoff-20; signoff-21 | SIGNOFF PASS with 30 checks, DRC with the kit's extra rules among them (the lock is compared by lock-2); release 1.0: 31 checks on its clean build | 2a08d7d, signoff-18; 15e430d, signoff-12 |
+| release bars (`signoff run --release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS, 30 checks, nothing open | release-4 | SIGNOFF PASS, 30 checks, signoff/pending empty (lock-2 passes the lock); release 1.0: 31 checks | c95167a, release-3, lock-2; 5decd57, release-1 |
+| link reset against words in flight | every word whole or not at all, every point delivered or counted | 48 of 48 episodes pass, every core cycle of the word pattern (the bench's linkreset run, also in release-4); 20 of 48 fail on release 1.1's RTL | bench-4; release-4; linkreset-1 | not tested | \- |
+| link stream of the RTL against the netlist with sign-off delays | equal | equal at the slow and fast corners, resets (to 135 us) and workload runs | link-stream-3 | not tested | \- |
 
 Runs signoff-7 and signoff-8 are the whole command on the chip after the
 ECO stage. Runs hotspot-2, signoff-11, release-t1, checks-8 and views-3
@@ -186,8 +188,10 @@ comparison before and after the stage (`check-hotspots`), the IR maps,
 the memory BIST on the final netlist (`bist-final`) and the hand-off
 views follow it, since they read its ir folder. It fails when the command
 or any script fails. `make release` runs `signoff run --release` into
-build/signoff-release on the chip that `make signoff` built, beside the
-whole command once the hot-spot stage has ended, or after it.
+build/signoff-release on the chip that `make signoff` built, after the
+whole command: beside it, the two commands, their DRC decks and the
+scripts that `make signoff` runs beside its command outgrew the
+machine's 47 GB, and the kernel stopped one command (signoff-20).
 
 Outside CI: `make proof-mbist` and `make proof-mbist-cases` (the BIST
 survivor's equivalence, below), `make size-report` and
@@ -202,10 +206,10 @@ shows it failing on a word or a crossing moved by one cycle; it takes
 about half an hour (runs/output_link.rst).
 
 runs/signoff.csv is the sign-off command's record of the main figures,
-written by `signoff run signoff/roc_chip.toml --record` (run record-5,
-on the chip of signoff-17b after the hot-spot stage, whose GDS equals
-that of 1e273a4; record-4 was flow-kit-1's and record-3 release 1.0's)
-and committed as written. The command's
+written by `signoff run signoff/roc_chip.toml --record` (run eco-load-2,
+on the chip of 663ccfb, to which the chip of 160f57f holds within 2% in
+release-4; record-5 was release 1.1's chip, record-4 flow-kit-1's and
+record-3 release 1.0's) and committed as written. The command's
 `record` check holds every whole run within 2% of it, so a change that
 moves those figures is recorded again in the same commit.
 
@@ -348,13 +352,15 @@ standard-cell Liberty, which sign-off reads, and once with the kit's
 current library, which the flow's repair reads. INDEX.txt tabulates both.
 The Liberty models of the chip are written from the flow's copy.
 
-## Output link on clk
+## Release 1.2: output link on clk
 
-The chip with the output link on clk is not released. Its design is
-that of 46b952d, built from an empty build folder by `make signoff` of
-that commit (signoff-19), with the ECO and hot-spot stages of 663ccfb
-run again on that build (eco-load-2). runs/output_link.rst records the
-runs.
+Release 1.2 is commit e7bb847: 160f57f with signoff/pending emptied.
+Its design is that of 46b952d. The stages up to post-route were built
+from an empty build folder by `make signoff` of 46b952d (signoff-19),
+the ECO stage by 663ccfb on a copy of that build (eco-load-2), and the
+ir-before and hot-spot stages by `make signoff` of 160f57f on a copy of
+that one (signoff-20); the stamps of every stage are those of 160f57f.
+runs/output_link.rst records the runs.
 
 What changed since release 1.1, and why:
 
@@ -366,6 +372,7 @@ What changed since release 1.1, and why:
 | link ports timed from clk with a multicycle of 2 for setup and 1 for hold, both -start | cc7cbc3 | the link loads at one clk edge in two (link-sta-1) |
 | the downlink crossing's comment states the request toggle, and the clk to dl_clk bound stays for the scan chains' paths | cc7cbc3 | no acknowledge returns to dl_clk (link-sta-1) |
 | an SRAM output over 80% of its 64 fF limit gets a buffer in the ECO stage | 663ccfb | one SRAM output carried 65.62 fF at sign-off's maximum RC (signoff-19) |
+| the hot-spot stage fills every gap of one or two sites between two core cells | 160f57f | two buffers across a blockage box's edge left a two-site gap without a filler, an NW.b marker in signoff-19's wells deck (gap-1) |
 
 | Step | Commit | Run | Result |
 |---|---|---|---|
@@ -381,6 +388,14 @@ What changed since release 1.1, and why:
 | bench with the linkreset run, coverage and mutants | (see runs) | bench-4 | 17 of 17 items, coverage 99.8% and 99.8%, mutants 100% and 95% |
 | linkreset run on the RTL of f0c5636 | f0c5636 | linkreset-1 | 20 of 48 episodes fail, each with a cut word and a point counted nowhere |
 | link stream of the RTL against the final netlist with sign-off delays | (see runs) | link-stream-2 | equal at the slow and fast corners, on the chip of signoff-19 |
+| the narrow-gap fill on the chip of 663ccfb, in an OpenROAD session | 160f57f | gap-2 | 2 gaps filled (one of two sites, one of one), none left, check_placement clean |
+| `make signoff` on a copy of eco-load-2's build | 160f57f | signoff-20 | every stage to eco kept; ir-before and hot-spot stages 16:55 to 17:51 UTC; the command stopped at 18:21 by the out-of-memory killer beside release-4 |
+| release bars, `make release` | e7bb847 | release-4 | SIGNOFF PASS, 30 checks, nothing open, 17:51 to 18:33 UTC; DRC without the kit's extra decks, active 39.81% |
+| cells in the blockage boxes and row gaps on the final chip | 160f57f | band-cells-2 | 20 cells, up to 13.50 um in; no gap under 1.44 um |
+| link stream on the final chip | 160f57f | link-stream-3 | equal at both corners, resets and workload; both failing cases fail |
+| BIST power on the final chip | 160f57f | bist-power-5 | the BIST draws 21.5% more without the pads, the virus 0.8% more with them; the failing case fails |
+| IR limit, hot-spot comparison, maps, BIST on the final netlist and views, on release-4's drop analysis | 160f57f | views-11 | every step passes: 74 of 74 and 29 of 29 hot spots cleared, 14 SRAMs pass, kit's Liberty setup +0.226 ns and hold +0.083 ns |
+| `make signoff` again, alone, on the same build | 160f57f | signoff-21 | started 18:34 UTC; its scripts beside the command (checks-17) pass: insertion 3.095 ns, skew 0.518 ns, scan 16 of 16, virus +2.0% without the pads; the command had not ended when this was written |
 
 ## Release 1.0
 
@@ -392,7 +407,7 @@ only in that empty file. Later commits change the bench, the views'
 Liberty models and the build's stage records, not the chip.
 
 | Step | Commit | Run | Result |
-|---|---|---|---|---|---|
+|---|---|---|---|
 | flow to the routed chip, repair, ECO, before run, hot-spot stage, seal and fill (8 threads) | 15e430d | signoff-12 | 02:47 to 04:56, 2 hours 9 minutes |
 | whole command, with the kit's extra DRC rules | 15e430d | signoff-12 | SIGNOFF PASS, 31 checks, 04:56 to 09:16 (DRC 15,625 s) |
 | project scripts beside the command | 15e430d | checks-9 | every script and failing case passes, with the figures of checks-8 |
@@ -460,7 +475,7 @@ What changed since release 1.0, and why:
 | each electrical timing report of the views opens with its mode and corner, and says where no pin violates a limit | a72ad1c | the chip has no violator at the fast corner, where the timer wrote empty reports and the views' check failed (views-8) |
 
 | Step | Commit | Run | Result |
-|---|---|---|---|---|---|
+|---|---|---|---|
 | flow to the final chip from an empty build folder, fresh clone (8 threads) | 0952308 | signoff-15 | 08:30 to 11:19 UTC on 2026-12-25, 2 hours 50 minutes; global route with no overflow |
 | whole command, with the kit's extra DRC rules | 0952308 | signoff-15 | every check that had ended, LVS among them (20 items), passes its items but for the stale pending rows of antenna and clocks; DRC had not ended |
 | project scripts beside the command | 0952308 | checks-12 | reset, clock tree, scan, virus power and their failing cases pass; the hot-spot comparison passes by hand |
@@ -498,31 +513,41 @@ stages, and the whole command has not run on a commit after c95167a.
 
 ## Open items
 
-On the chip with the output link on clk:
+On the chip of release 1.2 (160f57f, the output link on clk):
 
-- No whole sign-off command has passed. signoff-19 failed electrical,
-  which 663ccfb mends, and record. DRC has not run on the chip of
-  663ccfb (LVS is clean, lvs-19), and `make signoff` of the commit with the linkreset run and
-  the link stream check has not run.
-- signoff-19's wells deck marked one NW.b marker: two buffers stand
-  across the east edge of the west channel mouth's blockage box, 0.96 um
-  apart, and the fillers, placed with the boxes in, leave the gap empty.
-  The chip of 663ccfb has the same gap (run gap-1), so its DRC is expected
-  to fail there until the filler step fills such gaps without the boxes.
+- The whole command, with the kit's extra DRC decks, has not passed on
+  this chip: signoff-20's command was stopped by the out-of-memory killer
+  beside the release bars, and signoff-21 had not ended when this was
+  written. The release bars, which leave those decks out at this size,
+  pass (release-4).
+- The chip was built by stage-kept runs of 46b952d, 663ccfb and 160f57f
+  (signoff-19, eco-load-2 and signoff-20), not by one `make signoff` from
+  an empty build folder.
 - The clock skew is 0.518 ns against the limit of 0.6 ns (release 1.1:
   0.310 ns), with the latest clock pin a column SRAM's. The clock rule
   kept 39 of 50 spans across an SRAM row on this tree.
+- 20 cells reach into the boxes of the partial placement blockages, up to
+  13.50 um into the west channel mouth's box (band-cells-2), since the
+  routing stages legalize with the blockages out. The hot-spot stage
+  fills the narrow gaps that this leaves beside the boxes.
 - No run can put a link reset against a status word in flight, since a
   status word leaves within 52.5 ns of its read and packets are taken at
   least 20 dl_clk periods apart.
 - The link stream check compares the resets run up to 135 us, before its
   test-mode part, with the hit clocks moved to 4.0 ns after clk, and its
-  SDF leaves out conditions, timing checks and wires under 20 ps. It ran
-  on the chip of signoff-19.
+  SDF leaves out conditions, timing checks and wires under 20 ps.
 - In test mode the link's load enable is held high, so scan cannot see a
   stuck-at-1 fault on it (design review DR-18).
-- The BIST power and the cells at the blockage edges were not measured
-  again on this chip.
+- The memory BIST draws 21.5% more core power than the virus (bist-power-5);
+  the drop at 1.25 times the BIST load, scaled by the core power, is
+  0.848% on VDD and 0.679% on VSS, not analysed with the BIST's own
+  spread of current.
+- Code that repeats a pattern and is left as it is, since mending it
+  changes the chip or a stage's inputs: flow/eco.tcl walks every SRAM's
+  pins twice, and its SRAM output buffer insertion mirrors
+  roc_insert_delay_cell of flow/delay_cell.tcl; scripts/link_sdf.tcl
+  opens its session as scripts/views_session.tcl does, without the
+  derates.
 
 On the chips of release 1.0 and release 1.1:
 
