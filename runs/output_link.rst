@@ -493,4 +493,113 @@ views-11, before and after the hot-spot stage, have the same pixels as
 those committed for the chip of 663ccfb (runs/ir_hotspots.rst); only the
 path in their comment differs.
 
-The whole command of signoff-21 had not ended when this was written.
+signoff-21's command did not end. Its extra DRC decks 0 and 4, started
+at 18:47 UTC, were still running at 00:31 after 5.7 hours of CPU each,
+and the session's stop ended the run without a verdict. The decks that
+had ended (main front, back, wells, density and extra 1, 2, 3 and 5)
+had no marker in their reports, apart from the kit's bond-pad Pad.fR
+markers in the back deck.
+
+signoff-22, checks-18 and views-12 (the chip of 8e3f285 from an empty build folder)
+-----------------------------------------------------------------------------------
+
+signoff-22 is `make NUM_CORES=8 signoff` of 8e3f285 in a fresh clone
+with an empty build folder, from 01:26 UTC on 2026-12-27. 8e3f285 has
+the flow inputs of 160f57f, and its signoff/pending differs from
+160f57f's, which changes only the verdict's open items. Every stage ran
+in that one flow:
+
+======================================  ====================================
+Stage                                   Ended (UTC), figures from its log
+======================================  ====================================
+synthesis, floorplan, placement, tree   01:35; global placement 271 s
+global route                            01:41, 335 s, no overflow
+detailed route                          02:23, 42 minutes, 0 violations
+post-route                              02:25; 273 shift hold delay cells
+ECO                                     02:44; 5 SRAM input drivers at 8x
+ir-before                               03:18
+hot-spot stage, seal and fill           04:10; 74 VDD and 29 VSS hot tiles,
+                                        29 clock buffers moved, 53 nets
+                                        routed again, 2 narrow gaps filled
+======================================  ====================================
+
+The flow logged 6,776 scan flops in 16 chains (the longest of 424),
+11 clock branches moved off a span across an SRAM row and 39 kept, and
+setup +0.36 ns at the ECO stage in its own session, as signoff-19 and
+signoff-20 did. `make layout-picture` on this build writes a
+runs/layout.png equal byte for byte to the committed one.
+
+The command started at 04:10. Its checks, in the order in which they
+ended::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 16 s
+  PASS  structure    6 of 6 items passed, 57 s
+  PASS  crossings    11 of 11 items passed, 156 s
+  PASS  bench        17 of 17 items passed, 168 s
+  PASS  placement    3 of 3 items passed, 226 s
+  PASS  equiv        6 of 6 items passed, 227 s
+  PASS  parasitics   3 of 3 items passed, 252 s
+  PASS  electrical   28 of 28 items passed, 256 s
+  PASS  antenna      1 of 1 items passed, 260 s
+  PASS  slack        63 of 63 items passed, 275 s
+  PASS  grid         11 of 11 items passed, 283 s
+  PASS  corners      15 of 15 items passed, 288 s
+  PASS  coverage     3 of 3 items passed, 308 s
+  PASS  exceptions   3 of 3 items passed, 376 s
+  PASS  clocks       33 of 33 items passed, 376 s
+  PASS  constrained  26 of 26 items passed, 377 s
+  PASS  sdc          35 of 35 items passed, 387 s
+  PASS  macros       11 of 11 items passed, 444 s
+  PASS  frozen       4 of 4 items passed, 458 s
+  PASS  power        6 of 6 items passed, 563 s
+  PASS  gatesim      22 of 22 items passed, 645 s
+  PASS  routing      5 of 5 items passed, 671 s
+  PASS  rtl          6 of 6 items passed, 862 s
+  PASS  ir           2 of 2 items passed, 960 s
+  PASS  mutants      2 of 2 items passed, 960 s
+  PASS  lvs          20 of 20 items passed, 2713 s
+
+The lock is not compared in a clone outside the project's folder, and
+`signoff lock` compares it in the project. The worst slacks of the
+command's timing sessions (sta.tsv) are those of release-4: setup
++0.345798 ns (func and bist, slow corner) and hold +0.101035 ns (func
+and bist, fast corner); shift reads +2.212984 ns and +0.101057 ns.
+
+DRC started at 04:25. By 05:14 the main front deck, the wells deck, the
+density deck (39.81% active, as in release-4) and the extra decks 1, 2, 3
+and 5 had ended, and no report holds a marker. When this was written
+(05:20) the main back deck was running in tiles, and the extra decks 0
+and 4 had run 55 minutes on one thread each; they took 3.6 and 4.1 hours
+on release 1.1's chip (signoff-18).
+
+checks-18 are the project's scripts that signoff-22 runs beside the
+command, and views-12 the steps after it, run from 04:41 to 05:06 in a
+second clone of 8e3f285 whose build folder points at signoff-22's flow
+results and drop analyses, since `make signoff` runs them only once its
+command ends. Every figure equals that of checks-17 and views-11:
+
+=====================  =====================================================  ==================================
+Script                 Result                                                 Failing case
+=====================  =====================================================  ==================================
+reset_x                82 checks in reset, 1,797 after release, 0 failed      89 failed, FAIL
+clock_tree             insertion 3.095 ns (limit 3.5), skew 0.518 ns (0.6)    fails a limit below its insertion
+scan_shift             16 of 16 chains, 6,776 flops, 0 mismatches             chains 3, 5 and 12 fail
+virus_power            virus 120.44 mW against workload 111.89 mW (+7.6%);    swapped runs FAIL
+                       93.85 against 91.97 mW without the pads (+2.0%)
+IR limit               VDD 0.558% (6.70 mV), VSS 0.447% (5.37 mV)             a pin at 2.5% and a broken line
+hot-spot comparison    74 of 74 VDD and 29 of 29 VSS hot spots cleared, none  a spot left, a broken rail
+                       new
+bist_final             all 14 SRAMs pass on the final netlist                 one SRAM broken, fails alone
+views                  every view built and not empty                         \-
+=====================  =====================================================  ==================================
+
+checks-18 gave the first four rows and the failing cases of the
+hot-spot comparison and of bist_final, views-12 the rest. The views'
+timing summary (build/views/INDEX.txt) equals views-11's in
+every row shown there, with both Liberty revisions. The VDD maps before
+and after the hot-spot stage have the same pixels as those committed for
+the chip of 663ccfb, and the hot-spot table differs from
+runs/ir_hotspots_table_linkclk.rst only in its first comment line.

@@ -146,6 +146,9 @@ bist-power-5   160f57f   BIST power          \-         \-         \-      \-   
 views-11       160f57f   IR, maps, views     +0.346     0          0.101   \-        \-     kit +0.226 ns    output_link.rst
 signoff-21     160f57f   whole make signoff  \-         \-         \-      \-        \-     not ended        output_link.rst
 checks-17      160f57f   project scripts     \-         \-         \-      \-        \-     0.518 ns skew    output_link.rst
+signoff-22     8e3f285   whole make signoff  +0.346     0          0.101   0         \-     not ended        output_link.rst
+checks-18      8e3f285   project scripts     \-         \-         \-      \-        \-     0.518 ns skew    output_link.rst
+views-12       8e3f285   IR, maps, views     +0.346     0          0.101   \-        \-     kit +0.226 ns    output_link.rst
 =============  ========  ==================  =========  =========  ======  ========  =====  ===============  =====================
 
 (a) A trial global route of the place-1 netlist, not of place-2.
