@@ -570,10 +570,15 @@ and bist, fast corner); shift reads +2.212984 ns and +0.101057 ns.
 
 DRC started at 04:25. By 05:14 the main front deck, the wells deck, the
 density deck (39.81% active, as in release-4) and the extra decks 1, 2, 3
-and 5 had ended, and no report holds a marker. When this was written
-(05:20) the main back deck was running in tiles, and the extra decks 0
-and 4 had run 55 minutes on one thread each; they took 3.6 and 4.1 hours
-on release 1.1's chip (signoff-18).
+and 5 had ended, and no report holds a marker. The main back deck ended
+at 05:23 with the kit's 1,207 bond-pad Pad.fR markers alone, which
+sign-off does not count, as in release-4. When this was written (08:10)
+the extra decks 0 and 4 were still running, after 3.7 hours on one
+thread each; they took 3.6 and 4.1 hours on release 1.1's chip
+(signoff-18), and over 5.7 hours of CPU in signoff-21 without ending.
+The command had no verdict then. From an empty build folder, the flow
+(2 hours 44 minutes), the command's other checks and these decks take
+well over 8 hours together.
 
 checks-18 are the project's scripts that signoff-22 runs beside the
 command, and views-12 the steps after it, run from 04:41 to 05:06 in a

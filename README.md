@@ -59,7 +59,9 @@ ended when this was written passes, LVS among them (20 items), with
 setup +0.346 ns and hold +0.101 ns. Its scripts beside the command
 (checks-18) and the steps after it (views-12) give every figure of
 checks-17 and views-11. Its DRC with the extra decks, started at 04:25,
-had not ended when this was written. The commits after the release
+had not ended when this was written: at 08:10 UTC the extra decks 0 and
+4 were still running after 3.7 hours on one thread each, and every other
+deck had ended clean. The commits after the release
 change signoff/pending, an input of the ir-before stage, so a build of
 main on an older build folder redoes the ir-before and hot-spot stages.
 The other open items are listed under Open items and in signoff/pending.
