@@ -572,11 +572,11 @@ DRC started at 04:25. By 05:14 the main front deck, the wells deck, the
 density deck (39.81% active, as in release-4) and the extra decks 1, 2, 3
 and 5 had ended, and no report holds a marker. The main back deck ended
 at 05:23 with the kit's 1,207 bond-pad Pad.fR markers alone, which
-sign-off does not count, as in release-4. When this was written (08:10)
-the extra decks 0 and 4 were still running, after 3.7 hours on one
-thread each; they took 3.6 and 4.1 hours on release 1.1's chip
-(signoff-18), and over 5.7 hours of CPU in signoff-21 without ending.
-The command had no verdict then. From an empty build folder, the flow
+sign-off does not count, as in release-4. The extra decks 0 and 4 were
+still running when the session stopped, after 4.5 hours on one thread
+each; they took 3.6 and 4.1 hours on release 1.1's chip (signoff-18),
+and over 5.7 hours of CPU in signoff-21 without ending. The command had
+no verdict. From an empty build folder, the flow
 (2 hours 44 minutes), the command's other checks and these decks take
 well over 8 hours together.
 
@@ -608,3 +608,63 @@ every row shown there, with both Liberty revisions. The VDD maps before
 and after the hot-spot stage have the same pixels as those committed for
 the chip of 663ccfb, and the hot-spot table differs from
 runs/ir_hotspots_table_linkclk.rst only in its first comment line.
+
+
+signoff-23 and checks-19 (the command again on signoff-22's build)
+------------------------------------------------------------------
+
+signoff-23 is `make NUM_CORES=8 signoff` of 8e3f285 again in
+signoff-22's clone, on its build folder, alone on the machine, from
+09:33 UTC on 2026-12-27. Every stage was kept by its stamp (inputs
+unchanged), so only the command and the project's scripts ran. The
+command's checks, in the order in which they ended::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 17 s
+  PASS  structure    6 of 6 items passed, 67 s
+  PASS  placement    3 of 3 items passed, 150 s
+  PASS  crossings    11 of 11 items passed, 159 s
+  PASS  equiv        6 of 6 items passed, 170 s
+  PASS  bench        17 of 17 items passed, 171 s
+  PASS  antenna      1 of 1 items passed, 185 s
+  PASS  parasitics   3 of 3 items passed, 241 s
+  PASS  grid         11 of 11 items passed, 242 s
+  PASS  electrical   28 of 28 items passed, 246 s
+  PASS  slack        63 of 63 items passed, 255 s
+  PASS  coverage     3 of 3 items passed, 272 s
+  PASS  corners      15 of 15 items passed, 276 s
+  PASS  macros       11 of 11 items passed, 366 s
+  PASS  constrained  26 of 26 items passed, 369 s
+  PASS  exceptions   3 of 3 items passed, 369 s
+  PASS  clocks       33 of 33 items passed, 370 s
+  PASS  sdc          35 of 35 items passed, 381 s
+  PASS  frozen       4 of 4 items passed, 421 s
+  PASS  power        6 of 6 items passed, 545 s
+  PASS  gatesim      22 of 22 items passed, 628 s
+  PASS  routing      5 of 5 items passed, 637 s
+  PASS  rtl          6 of 6 items passed, 825 s
+  PASS  ir           2 of 2 items passed, 899 s
+  PASS  mutants      2 of 2 items passed, 983 s
+  PASS  lvs          20 of 20 items passed, 2562 s
+
+The lock read N/A in the clone, as in signoff-22. The worst slacks of
+the timing sessions (sta.tsv) equal signoff-22's to the femtosecond:
+setup +0.345798 ns and hold +0.101035 ns in func and bist, and
++2.212984 ns and +0.101057 ns in shift.
+
+checks-19 are the scripts beside this command, with the figures of
+checks-18: reset_x 82 checks in reset and 1,797 after release with none
+failed, clock insertion 3.095 ns and skew 0.518 ns, 16 of 16 scan chains
+with 6,776 flops and no mismatch, and the virus at 120.44 mW against
+111.89 mW (93.85 against 91.97 mW without the pads). Each failing case
+fails: reset_x without the out_valid reset, the clock tree against a
+lower limit, scan chains 3, 5 and 12 broken, the virus runs swapped, the
+hot-spot comparison and bist_final with one SRAM broken.
+
+DRC started at 09:47. The wells, density (done at 10:08), front and back
+decks and the extra decks 1, 2, 3 and 5 ended by 10:41, none with a
+marker but the back deck's 1,207 Pad.fR markers of the kit's bond pads,
+which sign-off does not count. The extra decks 0 and 4 were still
+running at 14:47 UTC, after 5.0 hours on one thread each, when this
+was written, and the command had no verdict then.
