@@ -666,5 +666,39 @@ DRC started at 09:47. The wells, density (done at 10:08), front and back
 decks and the extra decks 1, 2, 3 and 5 ended by 10:41, none with a
 marker but the back deck's 1,207 Pad.fR markers of the kit's bond pads,
 which sign-off does not count. The extra decks 0 and 4 were still
-running at 14:47 UTC, after 5.0 hours on one thread each, when this
-was written, and the command had no verdict then.
+running at 14:47 UTC, after 5.0 hours on one thread each. The machine
+was shut down after 15:01 UTC with both still running, so the command
+has no verdict.
+
+
+signoff-24 and checks-20 (make signoff from an empty build folder)
+------------------------------------------------------------------
+
+signoff-24 is `make NUM_CORES=8 signoff` of 567d59e, whose flow inputs
+are those of 8e3f285, in a fresh clone with an empty build folder, alone
+on a newly started machine, from 15:25 UTC on 2026-12-27. The flow, the
+ir-before run and the hot-spot stage took 4 hours 1 minute, to 19:26
+(signoff-22: 2 hours 44 minutes); detailed routing alone took
+55 minutes, and the hot-spot stage's chip fill 53. Global route ended
+with no overflow and detailed route with 0 violations, and the layout
+picture of the sealed chip (`make layout-picture`, written outside the
+tree) equals runs/layout.png byte for byte.
+
+Every check of the command but DRC had passed by 20:10 (LVS 20 of 20
+in 2,636 s, electrical 28 of 28, slack 63 of 63, gatesim 22 of 22,
+mutants 2 of 2 with survivor 108 noted as before), and the worst slacks
+of the timing sessions (sta.tsv) equal signoff-22's to the femtosecond:
+setup +0.345798 ns and hold +0.101035 ns in func and bist, and
++2.212984 ns and +0.101057 ns in shift. The lock read N/A in the clone.
+
+checks-20 are the scripts beside this command, with the figures of
+checks-19: reset_x 82 checks in reset and 1,797 after release with none
+failed, clock insertion 3.095 ns and skew 0.518 ns, 16 of 16 scan chains
+with 6,776 flops, and the virus at 120.44 mW against 111.89 mW (93.85
+against 91.97 mW without the pads). The failing cases of reset_x, the
+clock tree, scan, the virus runs, the hot-spot comparison and
+bist_final (one SRAM broken) fail.
+
+DRC started at 19:47, with the kit's extra decks 0, 1, 2 and 4 first
+in its four lanes. When this was written (20:15 UTC) it had not ended,
+and the command had no verdict.

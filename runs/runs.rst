@@ -151,6 +151,8 @@ checks-18      8e3f285   project scripts     \-         \-         \-      \-   
 views-12       8e3f285   IR, maps, views     +0.346     0          0.101   \-        \-     kit +0.226 ns    output_link.rst
 signoff-23     8e3f285   whole make signoff  +0.346     0          0.101   \-        \-     not ended        output_link.rst
 checks-19      8e3f285   project scripts     \-         \-         \-      \-        \-     0.518 ns skew    output_link.rst
+signoff-24     567d59e   whole make signoff  +0.346     0          0.101   0         \-     not ended        output_link.rst
+checks-20      567d59e   project scripts     \-         \-         \-      \-        \-     0.518 ns skew    output_link.rst
 =============  ========  ==================  =========  =========  ======  ========  =====  ===============  =====================
 
 (a) A trial global route of the place-1 netlist, not of place-2.

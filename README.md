@@ -64,7 +64,17 @@ signoff` again in that clone on that build folder, kept every stage by
 its stamp and ran the command alone from 09:33 UTC: every check but DRC
 passed by 10:23, LVS among them, every deck but the kit's extra decks 0
 and 4 ended clean, and those two were still running after 5.0 hours on
-one thread each when this was written (14:47 UTC). The commits after
+one thread each at 14:47 UTC. The machine was shut down after 15:01 UTC
+with both still running, so signoff-23 has no verdict. signoff-24,
+`make signoff` of 567d59e (the flow inputs of 8e3f285) in a fresh clone
+with an empty build folder, built the chip again from 15:25 UTC and
+reached the command at 19:26 (4 hours 1 minute on this machine, against
+2 hours 44 minutes in signoff-22). Its layout picture equals
+runs/layout.png byte for byte, every check of its command but DRC passed
+by 20:10 with signoff-22's slacks (setup +0.346 ns, hold +0.101 ns) and
+LVS 20 of 20, and its scripts beside the command (checks-20) give the
+figures of checks-19. Its DRC, from 19:47, had not ended when this was
+written (20:15 UTC). The commits after
 the release change signoff/pending, an input of the ir-before stage, so a build of
 main on an older build folder redoes the ir-before and hot-spot stages.
 The other open items are listed under Open items and in signoff/pending.
@@ -143,9 +153,9 @@ estimates.
 | scan shift through every chain | 16 chains pass | 16 of 16, 6,776 flops, routed netlist | checks-17 | 16 of 16, 6,778 flops, routed netlist | 2a08d7d, checks-14; 1e273a4, checks-13 |
 | no unknown control output after reset | none | none | checks-17 | none | 2a08d7d, checks-14; 1e273a4, checks-13 |
 | LVS of the GDS | clean | clean, 20 items | release-4 | clean, 20 items | 2a08d7d, signoff-18; c95167a, release-3; 15e430d, signoff-12 |
-| DRC of the GDS | clean | clean without the kit's extra decks, which the release bars leave out at this size (1,207 Pad.fR markers of the kit's bond pads, which sign-off does not count); density: active 39.81%, no density marker; the whole command's runs with the extra decks had not ended when this was written (signoff-21 stopped with its session after over 5.7 hours of CPU in extra decks 0 and 4, and in signoff-23 those two decks were still running after 5.0 hours, every other deck clean) | release-4; signoff-21; signoff-23 | clean, every deck with the kit's extra rules (1,207 Pad.fR markers of the kit's bond pads, which sign-off does not count); density: active 39.83%, no density marker (signoff-16's chip of 0952308 failed AFil.g2 at 24.18% and 24.31%, release-t2); release 1.0: active 39.79% | 2a08d7d, signoff-18; 15e430d, signoff-12 |
+| DRC of the GDS | clean | clean without the kit's extra decks, which the release bars leave out at this size (1,207 Pad.fR markers of the kit's bond pads, which sign-off does not count); density: active 39.81%, no density marker; the whole command's runs with the extra decks had not ended when this was written (signoff-21 stopped with its session after over 5.7 hours of CPU in extra decks 0 and 4, in signoff-23 those two decks were still running after 5.0 hours, every other deck clean, when its machine was shut down; signoff-24's DRC had not ended when this was written) | release-4; signoff-21; signoff-23; signoff-24 | clean, every deck with the kit's extra rules (1,207 Pad.fR markers of the kit's bond pads, which sign-off does not count); density: active 39.83%, no density marker (signoff-16's chip of 0952308 failed AFil.g2 at 24.18% and 24.31%, release-t2); release 1.0: active 39.79% | 2a08d7d, signoff-18; 15e430d, signoff-12 |
 | memory BIST through the downlink, final netlist | every SRAM passes | all 14 SRAMs pass both tests (BIST status 8000), zero-delay simulation of the routed netlist; sign-off's gate-level runs pass (gatesim 22 of 22) | views-11; release-4 | all 14 SRAMs pass both tests (BIST status 8000), zero-delay simulation of the routed netlist; sign-off's gate-level runs pass too (gatesim 20 of 20) | a72ad1c, views-9; 2a08d7d, signoff-18 |
-| whole sign-off command, every mode and corner | SIGNOFF PASS | not passed yet: signoff-20's command was stopped by the out-of-memory killer and signoff-21's by its session's stop; in signoff-22 and in signoff-23 every check but DRC passed, LVS among them, and their DRC had not ended when this was written | signoff-20; signoff-21; signoff-22; signoff-23 | SIGNOFF PASS with 30 checks, DRC with the kit's extra rules among them (the lock is compared by lock-2); release 1.0: 31 checks on its clean build | 2a08d7d, signoff-18; 15e430d, signoff-12 |
+| whole sign-off command, every mode and corner | SIGNOFF PASS | not passed yet: signoff-20's command was stopped by the out-of-memory killer and signoff-21's by its session's stop; in signoff-22, signoff-23 and signoff-24 every check but DRC passed, LVS among them; the DRC of signoff-22 and signoff-23 had not ended when their sessions stopped, and signoff-24's had not ended when this was written | signoff-20; signoff-21; signoff-22; signoff-23; signoff-24 | SIGNOFF PASS with 30 checks, DRC with the kit's extra rules among them (the lock is compared by lock-2); release 1.0: 31 checks on its clean build | 2a08d7d, signoff-18; 15e430d, signoff-12 |
 | release bars (`signoff run --release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS, 30 checks, nothing open | release-4 | SIGNOFF PASS, 30 checks, signoff/pending empty (lock-2 passes the lock); release 1.0: 31 checks | c95167a, release-3, lock-2; 5decd57, release-1 |
 | link reset against words in flight | every word whole or not at all, every point delivered or counted | 48 of 48 episodes pass, every core cycle of the word pattern (the bench's linkreset run, also in release-4); 20 of 48 fail on release 1.1's RTL | bench-4; release-4; linkreset-1 | not tested | \- |
 | link stream of the RTL against the netlist with sign-off delays | equal | equal at the slow and fast corners, resets (to 135 us) and workload runs | link-stream-3 | not tested | \- |
@@ -413,7 +423,9 @@ What changed since release 1.1, and why:
 | flow from an empty build folder, fresh clone (8 threads) | 8e3f285 | signoff-22 | 01:26 to 04:10 UTC on 2026-12-27, 2 hours 44 minutes; global route with no overflow, detailed route with 0 violations; the flow's figures and the layout picture equal those of the chip of 160f57f |
 | whole command on that chip | 8e3f285 | signoff-22 | from 04:10 UTC; every check but DRC passed by 04:55, LVS among them (20 items); DRC with the kit's extra decks, from 04:25, had not ended when the session stopped |
 | project scripts beside the command, and the steps after it in a second clone on the same build | 8e3f285 | checks-18, views-12 | every script and failing case passes with the figures of checks-17 and views-11; the IR maps have the committed pixels |
-| `make signoff` again in the same clone, on the same build | 8e3f285 | signoff-23, checks-19 | every stage kept; from 09:33 UTC on 2026-12-27; every check but DRC passed by 10:23, LVS among them; the scripts beside the command give the figures of checks-18; DRC from 09:47, extra decks 0 and 4 still running after 5.0 hours when this was written |
+| `make signoff` again in the same clone, on the same build | 8e3f285 | signoff-23, checks-19 | every stage kept; from 09:33 UTC on 2026-12-27; every check but DRC passed by 10:23, LVS among them; the scripts beside the command give the figures of checks-18; DRC from 09:47, extra decks 0 and 4 still running after 5.0 hours at 14:47 UTC; the machine was shut down with the command running, no verdict |
+| flow from an empty build folder, fresh clone (8 threads) | 567d59e | signoff-24 | 15:25 to 19:26 UTC on 2026-12-27 through the hot-spot stage, 4 hours 1 minute; global route with no overflow, detailed route with 0 violations; the layout picture equals runs/layout.png byte for byte |
+| whole command on that chip, and the project scripts beside it | 567d59e | signoff-24, checks-20 | every check but DRC passed by 20:10, LVS 20 of 20 in 2,636 s, setup +0.346 ns and hold +0.101 ns as in signoff-22; the scripts give the figures of checks-19; DRC from 19:47 had not ended when this was written |
 
 ## Release 1.0
 
@@ -536,11 +548,14 @@ On the chip of release 1.2 (160f57f, the output link on clk):
 - The whole command, with the kit's extra DRC decks, has not passed on
   this chip: signoff-20's command was stopped by the out-of-memory killer
   beside the release bars, signoff-21's by its session's stop, and
-  the DRC of signoff-22 and signoff-23 had not ended when this was
-  written. The release bars, which leave those decks out at this size,
+  the DRC of signoff-22 and signoff-23 had not ended when their
+  sessions stopped, nor signoff-24's when this was written. The release bars, which leave those decks out at this size,
   pass (release-4). The extra decks 0 and 4 run on one thread each and
   took over 5.7 hours of CPU in signoff-21 and over 5.0 hours in
-  signoff-23, against 3.6 and 4.1 hours on release 1.1's chip.
+  signoff-23, against 3.6 and 4.1 hours on release 1.1's chip. From an
+  empty build folder, signoff-24 reached the command after 4 hours 1
+  minute, so a whole `make signoff` with these decks runs longer than
+  eight hours on this machine.
 - The clock skew is 0.518 ns against the limit of 0.6 ns (release 1.1:
   0.310 ns), with the latest clock pin a column SRAM's. The clock rule
   kept 39 of 50 spans across an SRAM row on this tree.
