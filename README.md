@@ -549,8 +549,8 @@ On the chip of release 1.2 (160f57f, the output link on clk):
   this chip: signoff-20's command was stopped by the out-of-memory killer
   beside the release bars, signoff-21's by its session's stop, and
   the DRC of signoff-22 and signoff-23 had not ended when their
-  sessions stopped, nor signoff-24's when this was written. The release bars, which leave those decks out at this size,
-  pass (release-4). The extra decks 0 and 4 run on one thread each and
+  sessions stopped, nor signoff-24's when this was written. The release
+  bars, which leave those decks out at this size, pass (release-4). The extra decks 0 and 4 run on one thread each and
   took over 5.7 hours of CPU in signoff-21 and over 5.0 hours in
   signoff-23, against 3.6 and 4.1 hours on release 1.1's chip. From an
   empty build folder, signoff-24 reached the command after 4 hours 1
