@@ -281,7 +281,8 @@ early: place
 	$(SIGNOFF) --early $(PLACED) --out build/signoff-early
 
 # the test command of continuous integration
-ci: bench check-reset-x check-reset-x-cases stage-stamp-cases synth early check-place-cases check-floorplan check-scan-cases
+ci: bench check-reset-x check-reset-x-cases stage-stamp-cases synth early check-place-cases check-floorplan check-scan-cases \
+    check-antenna-cases
 
 # the whole sign-off from a clean build, and the project's own checks on
 # the final database. The command runs in the background while the checks
@@ -294,7 +295,7 @@ signoff: hotspot
 	mkdir -p build
 	{ $(SIGNOFF) --out build/signoff > build/signoff.log 2>&1; echo $$? > build/signoff.status; } & \
 	$(MAKE) $(FINAL) check-reset-x check-reset-x-cases check-clock-tree check-scan check-scan-cases \
-	    check-power check-power-cases check-hotspots-cases bist-final-cases; checks=$$?; \
+	    check-power check-power-cases check-hotspots-cases bist-final-cases check-antenna; checks=$$?; \
 	wait; \
 	tail -4 build/signoff.log; \
 	test $$checks = 0
@@ -318,3 +319,4 @@ include scripts/views.mk
 include scripts/size.mk
 include scripts/proof.mk
 include scripts/link_stream.mk
+include scripts/antenna.mk

@@ -112,7 +112,9 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 83 "[llength $resized] cells changed size"
 
-set moved [concat $resized $output_buffers]
+# diodes of the sram pins: the output buffers take the sram outputs' sinks
+source [file join [file dirname [info script]] diodes.tcl]
+set moved [concat $resized $output_buffers [roc_macro_diodes $block]]
 set held {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0} {
@@ -125,6 +127,7 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 check_placement
+roc_diode_report $block
 
 # wires of the resized cells' nets, whose pin shapes changed, and of the
 # nets whose pins changed or moved

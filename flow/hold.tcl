@@ -44,11 +44,18 @@ if {$leftover} {
     estimate_parasitics [expr {$routed ? "-global_routing" : "-placement"}]
     utl::info FLW 60 "$leftover hold endpoints got a delay cell"
 }
+
+# diodes of the sram pins, after the edits of this session
+source [file join [file dirname [info script]] diodes.tcl]
+if {[llength [roc_macro_diodes $block]]} {
+    estimate_parasitics [expr {$routed ? "-global_routing" : "-placement"}]
+}
 report_worst_slack -min
 report_worst_slack -max
 
 detailed_placement
 check_placement
+roc_diode_report $block
 if {$routed} {
     global_route -end_incremental
 }

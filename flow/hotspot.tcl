@@ -193,4 +193,6 @@ source [file join [file dirname [info script]] narrow_gaps.tcl]
 roc_fill_narrow_gaps $block
 global_connect
 check_placement
+source [file join [file dirname [info script]] diodes.tcl]
+roc_diode_report $block
 write_db $::env(ROC_ODB_OUT)

@@ -109,10 +109,13 @@ set cluster_x1 [edge_of [lindex $row_axis end] xMax]
 set fifo_x [edge_of [lindex $fifo_banks 0] xMin]
 
 # pockets between the fifo banks and the cluster's east corners are too
-# short for useful rows, so they are blocked whole
+# short for useful rows, so they are blocked but for the two rows beside
+# the bank's keep-out, which hold the diodes of the bank's pins above the
+# pocket (see diodes.tcl)
+set diode_rows [expr {2 * $row_height}]
 create_blockage -region [list $fifo_x [expr {$row_axis_y + $sram_height}] \
-    [expr {$cluster_x1 + $halo_x}] $north_fifo_y]
-create_blockage -region [list $fifo_x [expr {$south_fifo_y + $fifo_height}] \
+    [expr {$cluster_x1 + $halo_x}] [expr {$north_fifo_y - $halo_y - $diode_rows}]]
+create_blockage -region [list $fifo_x [expr {$south_fifo_y + $fifo_height + $halo_y + $diode_rows}] \
     [expr {$cluster_x1 + $halo_x}] $column_axis_y]
 
 # channel mouths

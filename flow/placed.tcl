@@ -1,6 +1,10 @@
 # supplies of the cells that timing-driven placement added
 global_connect
 
+# diodes of the sram inputs, fixed beside their pins before legalization
+source [file join [file dirname [info script]] diodes.tcl]
+roc_pin_diodes [ord::get_db_block]
+
 # reset synchronizers beside their clock domains
 # a synchronizer's registers are pulled towards rst_n, which spans the
 # chip, rather than towards the few registers of a small domain. On

@@ -52,8 +52,11 @@ close $pins
 utl::info FLW 71 "$delays shift hold endpoints got a delay cell"
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
 global_connect
+source [file join [file dirname [info script]] diodes.tcl]
+roc_macro_diodes $block
 detailed_placement
 check_placement
+roc_diode_report $block
 
 # wires of the nets whose pins changed or moved
 set rerouted [roc_unroute_changes $block $before]

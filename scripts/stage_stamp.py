@@ -28,14 +28,15 @@ STAGES = [
          inputs=["flow/setup.tcl", "flow/clock_root.tcl", "flow/pads.tcl", "flow/tracks.tcl",
                  "flow/routing_layers.tcl", "flow/macros.tcl", "flow/rows.tcl", "flow/pdn.tcl"],
          results=["2_*"], needed=["results/2_floorplan.odb", "results/2_floorplan.sdc"], dated=True),
-    dict(name="place", inputs=["flow/placed.tcl", "flow/scan_chains.tcl", "flow/check_place.tcl"],
+    dict(name="place", inputs=["flow/placed.tcl", "flow/diodes.tcl", "flow/scan_chains.tcl", "flow/check_place.tcl"],
          results=["3_[123]_*", "check_place_*"], needed=["results/3_3_place_gp.odb"],
          own=["logs/check_place_%s.log" % mode for mode in ("flow", "func", "shift", "bist")], dated=True),
     dict(name="cts",
-         inputs=["flow/clock_trunk.tcl", "flow/cts.tcl", "flow/clock_rows.tcl", "flow/hold.tcl", "flow/delay_cell.tcl"],
+         inputs=["flow/clock_trunk.tcl", "flow/cts.tcl", "flow/clock_rows.tcl", "flow/hold.tcl", "flow/delay_cell.tcl",
+                 "flow/diodes.tcl"],
          results=["3_[!123]*", "4_*"], needed=["results/3_place.odb", "results/4_cts.sdc", "results/4_cts.odb"],
          dated=True),
-    dict(name="grt", inputs=["flow/routing_layers.tcl", "flow/hold.tcl", "flow/delay_cell.tcl"],
+    dict(name="grt", inputs=["flow/routing_layers.tcl", "flow/hold.tcl", "flow/delay_cell.tcl", "flow/diodes.tcl"],
          results=["5_1_*", "congestion*", "grt_*", "route.guide"],
          needed=["results/5_1_grt.sdc", "results/5_1_grt.odb", "results/5_1_grt_held"], dated=True),
     dict(name="route", inputs=[], results=["5_[!1]*", "maze.log", "drt_*"],
@@ -43,17 +44,18 @@ STAGES = [
     dict(name="gds", inputs=[], results=["6_*", "final_*", "cts_*"], needed=FINAL + ["logs/6_report.log"]),
     dict(name="post-route", variant="post_route",
          inputs=["flow/post_route_shift.tcl", "flow/post_route.tcl", "flow/route_changes.tcl",
-                 "flow/routing_layers.tcl", "flow/delay_cell.tcl"],
+                 "flow/routing_layers.tcl", "flow/delay_cell.tcl", "flow/diodes.tcl"],
          needed=FINAL),
     dict(name="eco", variant="eco",
-         inputs=["flow/eco.tcl", "flow/routed_session.tcl", "flow/route_changes.tcl", "flow/routing_layers.tcl"]
+         inputs=["flow/eco.tcl", "flow/routed_session.tcl", "flow/route_changes.tcl", "flow/routing_layers.tcl",
+                 "flow/diodes.tcl"]
          + SEAL_AND_FILL, needed=FINAL + ["results/6_2_sealed.gds"]),
     dict(name="ir-before",
          inputs=["design.json", "signoff/*.toml", "signoff/pending", "tb/*", "rtl/*", "model/*", "constraints/*"],
          needed=["ir/VDD.voltage.csv", "ir/VSS.voltage.csv"]),
     dict(name="hotspot", variant="hotspot",
          inputs=["flow/hotspot.tcl", "flow/hotspot_grid.tcl", "flow/routed_session.tcl", "flow/route_changes.tcl",
-                 "flow/routing_layers.tcl", "flow/narrow_gaps.tcl"]
+                 "flow/routing_layers.tcl", "flow/narrow_gaps.tcl", "flow/diodes.tcl"]
          + SEAL_AND_FILL, needed=FINAL + ["results/6_2_sealed.gds"]),
 ]
 NAMES = [stage["name"] for stage in STAGES]
