@@ -43,7 +43,6 @@ proc ::roc_pin_diodes {block} {
     set depth [expr {$::roc_diode_rows * $height}]
     # the pins, with the side of their macro that they sit on
     set pins {}
-    set edges {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} {
             continue
@@ -170,7 +169,7 @@ proc ::roc_pin_diodes {block} {
         incr made
     }
     global_connect
-    utl::info FLW 94 "sram input diodes: [llength $pins] pins, $made fixed beside their pins, $left left to the legalizer"
+    utl::info FLW 119 "sram input diodes: [llength $pins] pins, $made fixed beside their pins, $left left to the legalizer"
 }
 
 # the pins that get a diode: sram inputs, and the standard-cell inputs on
@@ -215,7 +214,7 @@ proc ::roc_pin_place {iterm} {
 proc ::roc_macro_diodes {block} {
     set master [[ord::get_db] findMaster $::roc_diode_master]
     if {$master eq "NULL"} {
-        utl::error FLW 90 "no master $::roc_diode_master for the sram diodes"
+        utl::error FLW 115 "no master $::roc_diode_master for the sram diodes"
     }
     set dbu [$block getDbUnitsPerMicron]
     set reach [expr {$::roc_diode_reach * $dbu}]
@@ -268,7 +267,7 @@ proc ::roc_macro_diodes {block} {
         }
     }
     global_connect
-    utl::info FLW 91 "sram diodes: [llength $targets] pins, $made made, $joined joined again, $moved put back, $removed removed"
+    utl::info FLW 116 "sram diodes: [llength $targets] pins, $made made, $joined joined again, $moved put back, $removed removed"
     return $placed
 }
 
@@ -291,9 +290,9 @@ proc ::roc_diode_report {block} {
     }
     set far [lsort -real -decreasing -index 0 $far]
     foreach entry [lrange $far 0 4] {
-        utl::info FLW 92 [format "sram diode %.1f um from %s" {*}$entry]
+        utl::info FLW 117 [format "sram diode %.1f um from %s" {*}$entry]
     }
     if {$missing} {
-        utl::error FLW 93 "$missing sram pins have no diode on their net"
+        utl::error FLW 118 "$missing sram pins have no diode on their net"
     }
 }
