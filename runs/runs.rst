@@ -153,6 +153,9 @@ signoff-23     8e3f285   whole make signoff  +0.346     0          0.101   \-   
 checks-19      8e3f285   project scripts     \-         \-         \-      \-        \-     0.518 ns skew    output_link.rst
 signoff-24     567d59e   whole make signoff  +0.346     0          0.101   0         \-     not ended        output_link.rst
 checks-20      567d59e   project scripts     \-         \-         \-      \-        \-     0.518 ns skew    output_link.rst
+antenna-1      44bff27   make hotspot        \-         \-         \-      0         \-     1,850 diodes     antenna.rst
+antenna-2      44bff27   slack, antenna      +0.302     0          0.097   \-        \-     \-               antenna.rst
+antenna-3      44bff27   check-antenna       \-         \-         \-      \-        \-     0 markers        antenna.rst
 =============  ========  ==================  =========  =========  ======  ========  =====  ===============  =====================
 
 (a) A trial global route of the place-1 netlist, not of place-2.

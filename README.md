@@ -20,6 +20,21 @@ runs/ holds the table of runs and their records.
 
 ## Status
 
+Antenna: the flow of 44bff27 gives every SRAM input a fixed diode beside
+its pin and every cell input that an SRAM output drives a diode beside
+its cell (runs/antenna.rst). The kit's antenna deck counts a diode or a
+driver on every layer once it joins the net through any metal, and the
+router's check does not see the metal inside the SRAMs; the project's
+antenna check (`make check-antenna`) counts each diode and driver only
+from the metal that joins it. The chip that the flow of 44bff27 builds
+(antenna-1) routes with 0 violations, and passes the command's antenna
+and slack checks with setup +0.302 ns and hold +0.097 ns (antenna-2).
+The project's antenna check passes on its final stream: 0 markers in
+31 rules (antenna-3). The whole command, the release bars and the
+project's other scripts have not been run on this chip, so the figures
+below are of release 1.2's chip. Release 1.2's chip has no diodes at the
+SRAM pins, and the project's antenna check was not run on it.
+
 Release 1.2 is commit e7bb847, the chip of 160f57f with the output link
 on clk. The link's registers load at the clk edges where the divider
 rises, with the divider phase as their load enable, and a word whose
@@ -152,6 +167,7 @@ estimates.
 | the same without the pads | virus > workload | +1.88 mW (93.85 against 91.97 mW) | checks-17 | +1.84 mW (92.51 against 90.67 mW) | 2a08d7d, checks-14; 1e273a4, checks-13 |
 | scan shift through every chain | 16 chains pass | 16 of 16, 6,776 flops, routed netlist | checks-17 | 16 of 16, 6,778 flops, routed netlist | 2a08d7d, checks-14; 1e273a4, checks-13 |
 | no unknown control output after reset | none | none | checks-17 | none | 2a08d7d, checks-14; 1e273a4, checks-13 |
+| antenna, each diode and driver counted from the metal that joins it (`make check-antenna`) | metal ratio < 200, via ratio < 20 | not run on this chip; the chip of 44bff27: 0 markers in 31 rules | antenna-3 | not run | \- |
 | LVS of the GDS | clean | clean, 20 items | release-4 | clean, 20 items | 2a08d7d, signoff-18; c95167a, release-3; 15e430d, signoff-12 |
 | DRC of the GDS | clean | clean without the kit's extra decks, which the release bars leave out at this size (1,207 Pad.fR markers of the kit's bond pads, which sign-off does not count); density: active 39.81%, no density marker; the whole command's runs with the extra decks had not ended when this was written (signoff-21 stopped with its session after over 5.7 hours of CPU in extra decks 0 and 4, in signoff-23 those two decks were still running after 5.0 hours, every other deck clean, when its machine was shut down; signoff-24's DRC had not ended when this was written) | release-4; signoff-21; signoff-23; signoff-24 | clean, every deck with the kit's extra rules (1,207 Pad.fR markers of the kit's bond pads, which sign-off does not count); density: active 39.83%, no density marker (signoff-16's chip of 0952308 failed AFil.g2 at 24.18% and 24.31%, release-t2); release 1.0: active 39.79% | 2a08d7d, signoff-18; 15e430d, signoff-12 |
 | memory BIST through the downlink, final netlist | every SRAM passes | all 14 SRAMs pass both tests (BIST status 8000), zero-delay simulation of the routed netlist; sign-off's gate-level runs pass (gatesim 22 of 22) | views-11; release-4 | all 14 SRAMs pass both tests (BIST status 8000), zero-delay simulation of the routed netlist; sign-off's gate-level runs pass too (gatesim 20 of 20) | a72ad1c, views-9; 2a08d7d, signoff-18 |
@@ -185,8 +201,10 @@ It runs `signoff run signoff/roc_chip.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset check and its
 failing case, the failing cases of the kept stages, synthesis,
 placement with its checks and their failing copy, `signoff run --early`
-on the placed database, the floorplan check with its broken copy, and
-the scan shift check with its broken copy.
+on the placed database, the floorplan check with its broken copy, the
+scan shift check with its broken copy, and the antenna check's two small
+layouts (`make check-antenna-cases`): a diode joined on metal2 passes,
+and one joined only through metal3 fails.
 
 Flow targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route`, `make gds`, `make post-route` (repair on the
@@ -203,8 +221,9 @@ whose inputs are unchanged in content is kept (see Kept stages below).
 8 threads, `NUM_CORES`), runs the whole sign-off command into
 build/signoff, and the project's own scripts on the final database, each
 with its failing case. The four-state reset check, the clock tree, scan
-shift, virus power and the failing cases of the hot-spot comparison and
-of the BIST simulation run beside the command; the IR limit, the hot-spot
+shift, virus power, the antenna check (`make check-antenna`, 32
+minutes on 8 threads beside CI in antenna-3) and the failing cases of the hot-spot
+comparison and of the BIST simulation run beside the command; the IR limit, the hot-spot
 comparison before and after the stage (`check-hotspots`), the IR maps,
 the memory BIST on the final netlist (`bist-final`) and the hand-off
 views follow it, since they read its ir folder. It fails when the command
@@ -542,6 +561,17 @@ from cts on differ from the release's, so a build of main redoes those
 stages, and the whole command has not run on a commit after c95167a.
 
 ## Open items
+
+On the chip of 44bff27, with the diodes at the SRAM pins:
+
+- The whole command, the release bars and the project's scripts beside
+  and after the command (clock tree, scan, power, IR, views) have not
+  been run; only the command's antenna and slack checks (antenna-2) and
+  the project's antenna check (antenna-3).
+- Diodes of the outermost pins of the end SRAMs lie 36 to 39 um from
+  their pins, past the channel mouths' blockages (antenna-1).
+- The project's antenna check runs in `make signoff` beside the command;
+  it has not run inside a whole `make signoff`.
 
 On the chip of release 1.2 (160f57f, the output link on clk):
 
