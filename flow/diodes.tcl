@@ -12,7 +12,7 @@
 # diode on the driver's side) and moves cells, so each stage that edits the
 # netlist calls roc_macro_diodes after its edits and before its
 # legalization: a pin's diode is joined again to the pin's net, put back
-# beside the pin when it lies more than ROC_DIODE_REACH um away, and made
+# beside the pin when it lies more than roc_diode_reach um away, and made
 # anew when it is missing. The legalizer then puts each diode on the
 # nearest free site outside the macro's keep-out; the diodes to legalize
 # are returned.
@@ -27,8 +27,8 @@ set ::roc_diode_reach 20.0
 # Tap cells, other fixed cells and placement blockages are kept clear,
 # since the legalizer counts a cell under any blockage, partial ones too,
 # as outside the rows; at the channel mouths the diodes of the outermost
-# pins therefore sit up to 40 um away. Sites more than ROC_DIODE_ROWS rows
-# or ROC_DIODE_SPAN um along the row from the pin are not tried, and a pin
+# pins therefore sit up to 40 um away. Sites more than roc_diode_rows rows
+# or roc_diode_span um along the row from the pin are not tried, and a pin
 # that finds no site there is left to roc_macro_diodes, which lets the
 # legalizer place its diode.
 set ::roc_diode_rows 6
@@ -65,7 +65,7 @@ proc ::roc_pin_diodes {block} {
         }
     }
     # the row segments within reach of a pin, and their sites taken by
-    # fixed cells and hard blockages
+    # fixed cells and placement blockages
     set segments {}
     foreach row [$block getRows] {
         set box [$row getBBox]
@@ -73,7 +73,8 @@ proc ::roc_pin_diodes {block} {
             lassign $pin px py low high
             if {[$box yMin] >= $low && [$box yMax] <= $high
                 && [$box xMax] > $px - $span && [$box xMin] < $px + $span} {
-                lappend segments [list $row [$box xMin] [$box yMin] [$box xMax] [$box yMax]                     [[$row getSite] getWidth] [$row getOrient]]
+                lappend segments [list $row [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                    [[$row getSite] getWidth] [$row getOrient]]
                 break
             }
         }

@@ -110,7 +110,7 @@ set fifo_x [edge_of [lindex $fifo_banks 0] xMin]
 
 # pockets between the fifo banks and the cluster's east corners are too
 # short for useful rows, so they are blocked but for the two rows beside
-# the bank's keep-out, which hold the diodes of the bank's pins above the
+# the bank's keep-out, which hold the diodes of the bank's pins beside the
 # pocket (see diodes.tcl)
 set diode_rows [expr {2 * $row_height}]
 create_blockage -region [list $fifo_x [expr {$row_axis_y + $sram_height}] \

@@ -37,7 +37,9 @@ antenna-1
   has a diode on the net of each of its 1,850 pins. The farthest are
   36 to 39 um from their pins: the outermost pins of the end SRAMs,
   whose nearest free sites lie past the channel mouths' blockages. The
-  detailed router ended every stage with 0 violations.
+  detailed router ended every stage with 0 violations. Its sealed chip
+  without fill is in runs/layout_antenna1.png (``make layout-picture``);
+  runs/layout.png stays release 1.2's chip.
 antenna-2
   ``signoff run signoff/roc_chip.toml --only slack,antenna`` on
   antenna-1's chip: antenna 1 of 1 and slack 63 of 63 pass. Setup is

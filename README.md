@@ -27,8 +27,9 @@ driver on every layer once it joins the net through any metal, and the
 router's check does not see the metal inside the SRAMs; the project's
 antenna check (`make check-antenna`) counts each diode and driver only
 from the metal that joins it. The chip that the flow of 44bff27 builds
-(antenna-1) routes with 0 violations, and passes the command's antenna
-and slack checks with setup +0.302 ns and hold +0.097 ns (antenna-2).
+(antenna-1, picture in runs/layout_antenna1.png) routes with 0
+violations, and passes the command's antenna and slack checks with
+setup +0.302 ns and hold +0.097 ns (antenna-2).
 The project's antenna check passes on its final stream: 0 markers in
 31 rules (antenna-3). The whole command, the release bars and the
 project's other scripts have not been run on this chip, so the figures
@@ -562,7 +563,8 @@ stages, and the whole command has not run on a commit after c95167a.
 
 ## Open items
 
-On the chip of 44bff27, with the diodes at the SRAM pins:
+On the chip of 44bff27, with the diodes at the SRAM pins (signoff/pending
+rows antenna-chip and diode-reach):
 
 - The whole command, the release bars and the project's scripts beside
   and after the command (clock tree, scan, power, IR, views) have not
