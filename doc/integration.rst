@@ -15,6 +15,11 @@ the previous part, so the board is reused.
 The words, registers and rules at the ports are specified in the
 *Karachi-ROC interface*, and the architecture in the *Karachi-ROC
 specification*. Measured figures name their run as in the table of runs.
+They were measured on the chip of release 1.0 unless they name a later
+run. Releases 1.1 to 1.3 keep its pins, ports, constraints and pad ring;
+the README's table of targets gives each figure on the chip of the
+current release, 1.3, whose flow adds an antenna diode at every SRAM
+pin.
 Run signoff-7 is ``make signoff`` from a clean checkout of commit 18fea22
 with the RTL of afde3e9, on the routed, sealed and filled chip after the
 ECO stage, and run signoff-8 the whole sign-off command on the same
@@ -563,21 +568,24 @@ feed no core cell.
 Known limits and open items
 ---------------------------
 
-Release 1.0 is signed off: a clean ``make signoff`` of commit 15e430d
-from an empty build (run signoff-12) gives SIGNOFF PASS with 31 checks and
-every project script passing, and the release bars on that build (run
-release-1, commit 5decd57) give SIGNOFF PASS with nothing open. Every
-figure the command records equals that of run hotspot-2, which the
-figures of this document name.
+Release 1.3 (commit ecf2e7d) passes the release bars with nothing open
+(run release-6), and the project's scripts pass on the same build. With
+the kit's current standard-cell Liberty at the slow corner, one SRAM
+input inside the chip reads 0.613 ns against its slew limit of 0.595 ns
+in the hand-off timing reports (run views-13). The release bars leave out the kit's extra DRC decks at this size, and
+the whole sign-off command, which runs them, has not ended on this chip.
+Release 1.0 was signed off by a clean ``make signoff`` of commit 15e430d
+from an empty build (run signoff-12, SIGNOFF PASS with 31 checks) and by
+the release bars on that build (run release-1, commit 5decd57).
 
 The open items that bear on the board and the DAQ are these:
 
 - A loss total that misses the 2,048-word spacing of loss words waits for
   the next 2,048 words, so the last losses of a burst reach the DAQ late.
   BINS_LOST and POINTS_LOST hold the totals.
-- The virus draws more than the workload without the pads by 2.0% only,
-  because the power tool weighs the SRAMs' clock energy by independent pin
-  probabilities.
+- The virus draws more than the workload without the pads by 2.1% only
+  on release 1.3's chip (run checks-21), because the power tool weighs
+  the SRAMs' clock energy by independent pin probabilities.
 
 The other open items of the project (the DRC run time, the post-route
 slew repair of SRAM inputs, the cell count above its estimate, the

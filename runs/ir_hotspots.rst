@@ -302,3 +302,35 @@ um, 990 um).
 
 The table of spots, written by `make check-hotspots` on that build, is
 runs/ir_hotspots_table_linkclk.rst.
+
+Release 1.3 (views-13)
+----------------------
+
+On the chip of ecf2e7d, with a diode at every SRAM pin, the run before
+the stage is the ir-before stage of rebuild-2 and the run after it is
+release-6's drop analysis. The hot-spot stage added 92 TopMetal1 and
+TopMetal2 straps, 14 of them cut back at the pads' feeds into the ring,
+and 5,662 via stacks, and moved 40 clock buffers.
+
+=====  =============  =============  ============  ===============
+Rail   Before (mV)    After (mV)     After (%)     At 1.25x load
+=====  =============  =============  ============  ===============
+VDD    7.90           6.57           0.548%        0.684%
+VSS    6.18           5.16           0.430%        0.538%
+=====  =============  =============  ============  ===============
+
+Every hot spot is cleared (71 of 71 on VDD, 56 of 56 on VSS) and no
+other tile reaches 90% of its rail's worst pin before the stage. The
+worst VDD pin after the stage is wire24083 (1,258 um, 869 um), and the
+worst VSS pin clkbuf_split_8 (1,130 um, 987 um).
+
+.. figure:: ir_map_VDD_antenna_before.png
+
+   VDD drop of release 1.3's chip before the stage.
+
+.. figure:: ir_map_VDD_antenna_after.png
+
+   VDD drop after the stage (release-6), on the same scale.
+
+The table of spots, written by `make check-hotspots` on that build, is
+runs/ir_hotspots_table_antenna.rst.

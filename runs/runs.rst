@@ -156,6 +156,19 @@ checks-20      567d59e   project scripts     \-         \-         \-      \-   
 antenna-1      44bff27   make hotspot        \-         \-         \-      0         \-     1,850 diodes     antenna.rst
 antenna-2      44bff27   slack, antenna      +0.302     0          0.097   \-        \-     \-               antenna.rst
 antenna-3      44bff27   check-antenna       \-         \-         \-      \-        \-     0 markers        antenna.rst
+antenna-4      44bff27   command but DRC     +0.302     0          0.097   \-        \-     record fails     antenna.rst
+rebuild-2      ecf2e7d   make hotspot        \-         \-         \-      0         \-     34.8% util.      antenna.rst
+record-7       ecf2e7d   record of figures   +0.302     0          0.097   \-        \-     17 figures       antenna.rst
+release-5      ecf2e7d   release bars        \-         \-         \-      \-        \-     stopped (OOM)    antenna.rst
+signoff-25     ecf2e7d   whole command       +0.302     0          0.097   \-        \-     stopped          antenna.rst
+release-6      ecf2e7d   release bars        +0.302     0          0.097   \-        0      30 checks        antenna.rst
+checks-21      ecf2e7d   project scripts     \-         \-         \-      \-        \-     0.326 ns skew    antenna.rst
+antenna-5      ecf2e7d   check-antenna       \-         \-         \-      \-        \-     0 markers        antenna.rst
+band-cells-3   ecf2e7d   blockage boxes      \-         \-         \-      \-        \-     32 cells         antenna.rst
+link-stream-4  ecf2e7d   link stream, final  \-         \-         \-      \-        \-     8 of 8 pass      antenna.rst
+bist-power-6   ecf2e7d   BIST power          \-         \-         \-      \-        \-     21.3% more       antenna.rst
+views-13       ecf2e7d   IR, maps, views     +0.302     0          0.097   \-        \-     kit +0.125 ns    antenna.rst
+signoff-26     ecf2e7d   whole make signoff  +0.302     0          0.097   \-        \-     not ended        antenna.rst
 =============  ========  ==================  =========  =========  ======  ========  =====  ===============  =====================
 
 (a) A trial global route of the place-1 netlist, not of place-2.

@@ -11,7 +11,7 @@ The chip is one flat level, `roc_chip` (pad ring and core), in IHP SG13G2:
 a core clock of 133.33 MHz, twelve 256x16 candidate SRAMs, two 256x32 FIFO
 SRAMs and 100 pads on a die of 2692 um square.
 
-![routed chip after the hot-spot stage, release 1.2 with the output link on clk: the chip of 160f57f, run signoff-20 (the picture equals that of eco-load-2's chip, and byte for byte that of signoff-22's)](runs/layout.png)
+![routed chip after the hot-spot stage, release 1.3 with a diode at every SRAM pin: the chip of ecf2e7d, run rebuild-2 (the picture equals that of antenna-1's chip byte for byte)](runs/layout.png)
 
 The documents are in doc/: the specification (`doc/spec.rst`), the
 interface (`doc/interface.rst`), the integration notes
@@ -20,162 +20,119 @@ runs/ holds the table of runs and their records.
 
 ## Status
 
-Antenna: the flow of 44bff27 gives every SRAM input a fixed diode beside
-its pin and every cell input that an SRAM output drives a diode beside
-its cell (runs/antenna.rst). The kit's antenna deck counts a diode or a
-driver on every layer once it joins the net through any metal, and the
-router's check does not see the metal inside the SRAMs; the project's
-antenna check (`make check-antenna`) counts each diode and driver only
-from the metal that joins it. The chip that the flow of 44bff27 builds
-(antenna-1, picture in runs/layout_antenna1.png) routes with 0
-violations, and passes the command's antenna and slack checks with
-setup +0.302 ns and hold +0.097 ns (antenna-2).
-The project's antenna check passes on its final stream: 0 markers in
-31 rules (antenna-3). The whole command, the release bars and the
-project's other scripts have not been run on this chip, so the figures
-below are of release 1.2's chip. Release 1.2's chip has no diodes at the
-SRAM pins, and the project's antenna check was not run on it.
+Release 1.3 is commit ecf2e7d, the chip with an antenna diode at every
+SRAM pin. Its RTL, constraints and bench are release 1.2's. After global
+placement the flow (flow/diodes.tcl) fixes an sg13g2_antennanp on the
+free site nearest each of the 1,388 SRAM inputs and places a diode beside
+each cell input that an SRAM output drives, and every stage that edits
+the netlist keeps each diode on its pin's net; the two rows beside each
+FIFO bank's keep-out are open for them. The kit's antenna deck counts a
+diode or a driver on every layer once any metal joins it to the gate,
+and the router's check does not see the metal inside the SRAMs. The
+project's antenna check (`make check-antenna`) counts each diode and
+driver only from the metal that joins it, and passes on this chip with
+0 markers in 31 rules (antenna-5). runs/antenna.rst records the runs.
 
-Release 1.2 is commit e7bb847, the chip of 160f57f with the output link
-on clk. The link's registers load at the clk edges where the divider
-rises, with the divider phase as their load enable, and a word whose
-upper half has left is finished when a link reset takes effect
-meanwhile (commits cc7cbc3 and 46b952d, *Karachi-ROC design review*,
-DR-16 to DR-18). Until then the link ran on clk_div2, a clock made by
-the divider register. In zero-delay simulation it sampled the core one
-cycle ahead of the chip, and a link reset could cut a word and lose its
-point uncounted. e7bb847 is 160f57f with signoff/pending emptied.
+`make NUM_CORES=8 hotspot` of the flow inputs of ecf2e7d built the chip
+from the floorplan stage on, with synthesis kept (run rebuild-2, 16:02
+to 18:46 UTC on 2026-12-28). Global route had no overflow and detailed
+route ended every stage with 0 violations. Its databases and parasitics
+equal those of antenna-1 (the flow of 44bff27, whose flow files differ
+only in comments) byte for byte, and strmcmp finds the final GDS equal.
+ecf2e7d is f091531 with signoff/pending emptied and runs/signoff.csv
+recorded on this chip (record-7).
 
-`make release` of e7bb847 (run release-4) passed the release bars with
-nothing open: SIGNOFF PASS with 30 checks. Setup is +0.346 ns and hold
-+0.101 ns in every mode and corner, electrical 28 of 28, the IR drop
-0.558% on VDD and 0.447% on VSS, DRC clean (active 39.81%, no density
-marker), LVS clean in 20 items, and every recorded figure within 2% of
-runs/signoff.csv. The release bars leave out the kit's extra DRC decks
-at this size. The project's scripts beside the command pass on the same
-chip (checks-17): clock insertion 3.095 ns and skew 0.518 ns, scan 16 of
-16, and the virus above the workload. The steps after the command pass on
-release-4's drop analysis (views-11): every hot spot is cleared, all 14
-SRAMs pass the BIST on the final netlist, and with the kit's current
-standard-cell Liberty setup is +0.226 ns and hold +0.083 ns. The link
-stream of the RTL equals the final netlist's with sign-off delays at the
-slow and fast corners (link-stream-3).
+`make release` of ecf2e7d (run release-6) passed the release bars with
+nothing open: SIGNOFF PASS with 30 checks, 19:30 to 20:03 UTC. Setup is
++0.302 ns and hold +0.097 ns in every mode and corner, electrical 28 of
+28, the IR drop 0.548% on VDD and 0.430% on VSS, DRC clean (active
+39.84%, no density marker), LVS clean in 20 items, and every recorded
+figure within 2% of runs/signoff.csv. The release bars leave out the
+kit's extra DRC decks at this size. The project's scripts beside the
+command pass on the same build (checks-21): clock insertion 2.880 ns and
+skew 0.326 ns, scan 16 of 16, the virus above the workload, and no
+unknown control output after reset. The steps after the command pass on
+release-6's drop analysis (views-13): the IR limit, every hot spot
+cleared (71 of 71 on VDD, 56 of 56 on VSS, none new), all 14 SRAMs pass
+the BIST on the final netlist, and with the kit's current standard-cell
+Liberty setup is +0.125 ns and hold +0.065 ns. With that Liberty at the
+slow corner the views' timing reports one SRAM input over its slew
+limit, and at every corner they count each antenna diode as a fanout
+load (see Open items). The link stream of the RTL equals the final
+netlist's at the slow and fast corners (link-stream-4).
 
 What is not signed off: the whole command, which adds the kit's extra
-DRC decks, has not passed on this chip. signoff-20, the first `make
-signoff` of 160f57f, was stopped by the kernel's out-of-memory killer
-beside release-4, and signoff-21, the same `make signoff` alone, did not
-end: its extra DRC decks 0 and 4 were still running after 5.7 hours of
-CPU each when its session stopped. signoff-22, `make signoff` of 8e3f285
-in a fresh clone with an empty build folder, built the chip in one flow
-(01:26 to 04:10 UTC, 2 hours 44 minutes). 8e3f285 has the flow inputs
-of 160f57f; the flow logged the same figures, its layout picture equals
-runs/layout.png byte for byte, and every check of its command that had
-ended when this was written passes, LVS among them (20 items), with
-setup +0.346 ns and hold +0.101 ns. Its scripts beside the command
-(checks-18) and the steps after it (views-12) give every figure of
-checks-17 and views-11. Its DRC with the extra decks, started at 04:25,
-had not ended when its session stopped. signoff-23, the same `make
-signoff` again in that clone on that build folder, kept every stage by
-its stamp and ran the command alone from 09:33 UTC: every check but DRC
-passed by 10:23, LVS among them, every deck but the kit's extra decks 0
-and 4 ended clean, and those two were still running after 5.0 hours on
-one thread each at 14:47 UTC. The machine was shut down after 15:01 UTC
-with both still running, so signoff-23 has no verdict. signoff-24,
-`make signoff` of 567d59e (the flow inputs of 8e3f285) in a fresh clone
-with an empty build folder, built the chip again from 15:25 UTC and
-reached the command at 19:26 (4 hours 1 minute on this machine, against
-2 hours 44 minutes in signoff-22). Its layout picture equals
-runs/layout.png byte for byte, every check of its command but DRC passed
-by 20:10 with signoff-22's slacks (setup +0.346 ns, hold +0.101 ns) and
-LVS 20 of 20, and its scripts beside the command (checks-20) give the
-figures of checks-19. Its DRC, from 19:47, had not ended when this was
-written (20:15 UTC). The commits after
-the release change signoff/pending, an input of the ir-before stage, so a build of
-main on an older build folder redoes the ir-before and hot-spot stages.
-The other open items are listed under Open items and in signoff/pending.
-
-160f57f makes the hot-spot stage fill every gap of one or two sites
-between two core cells, which the fillers leave beside the placement
-blockages' boxes. One such gap gave signoff-19's wells deck an NW.b
-marker (gap-1); the chip of 160f57f has none left (gap-2,
-band-cells-2), and release-4's wells deck marks nothing.
-
-On this chip the hot-spot stage adds 84 TopMetal1 and TopMetal2 straps
-(11 cut back at the pads' feeds) with 5,663 via stacks through the IR
-hot spots, and moves 29 clock buffers, on the routed database of the ECO
-stage (signoff-20).
+DRC decks 0 and 4, has not ended on this chip. signoff-26, `make
+NUM_CORES=8 signoff` of ecf2e7d alone on a copy of rebuild-2's build
+folder, kept every stage by its stamp and started its command at 20:04
+UTC. Every check but DRC had passed by 20:36, LVS among them (20 of 20
+in 1,796 s), and the scripts beside the command give the figures of
+checks-21; its antenna check passed with 0 markers in 31 rules. Of the DRC
+decks, the main front, back, wells and density decks and extra decks 1,
+2, 3 and 5 had ended by 21:23 UTC, with no marker but the back deck's
+1,207 Pad.fR markers of the kit's bond pads, which sign-off does not
+count; extra decks 0 and 4, started at 20:16 on one thread each, were
+still running. On release 1.2's chip they ran over 5.7 hours of CPU
+without ending, so the whole command cannot end within a session of
+eight hours, and signoff-26 has no verdict. The steps after the command
+ran on release-6's drop analysis instead (views-13).
 
 The die is 2,692 um square (7.25 mm2) with 100 pads, and the core is
-1,990 um square (3.96 mm2). Cells and SRAMs take 34.4% of the core after
-routing (the limit is 52%, release-4).
+1,990 um square (3.96 mm2). Cells and SRAMs take 34.8% of the core after
+routing (the limit is 52%, release-6). On this chip the hot-spot stage
+adds 92 TopMetal1 and TopMetal2 straps (14 cut back at the pads' feeds)
+with 5,662 via stacks through the IR hot spots, and moves 40 clock
+buffers, on the routed database of the ECO stage (rebuild-2).
 
-Release 1.1 is commit c95167a, and release 1.0 is commit 5decd57 (see
-their sections below). Both chips have the output link on clk_div2,
-with the two faults above.
+Releases 1.2, 1.1 and 1.0 are commits e7bb847, c95167a and 5decd57
+(see their sections below). None of their chips has the diodes at the
+SRAM pins.
 
 ## Targets and measured results
 
-The column of release 1.2 holds the figures of the chip of 160f57f
-(release 1.2 is that commit with signoff/pending emptied): the release
-bars (release-4), the project's scripts beside the command (checks-17),
-the steps after it (views-11), the link stream (link-stream-3) and the
-BIST power (bist-power-5). signoff-22 built the same chip from an empty
-build folder with 8e3f285 and measured the same figures (checks-18,
-views-12). Runs named signoff-19 are of the chip of
-46b952d, before the SRAM output buffers. The rest of the table is of the
-chips with the output link on clk_div2.
+The column of release 1.3 holds the figures of the chip of ecf2e7d, all
+measured on the build of rebuild-2: the release bars (release-6), the
+project's scripts beside the command (checks-21), the antenna check
+(antenna-5), the steps after the command on release-6's drop analysis
+(views-13), the link stream (link-stream-4) and the BIST power
+(bist-power-6). The column of release 1.2 holds those of the chip of
+160f57f (release 1.2 is e7bb847, that commit with signoff/pending
+emptied), from the runs it names. Figures of earlier chips are in the
+sections of their releases and in runs/runs.rst.
 
-Each figure names the commit of the RTL it was measured on, the commit
-of the flow and bench where it matters, and the run (see runs/runs.rst).
-Rows naming 2a08d7d, a72ad1c or c95167a are of the chip of release 1.1:
-the design of e5932ae built by the flow of 1e273a4 (run hotspot-4),
-measured by `make signoff` of 2a08d7d on that build (runs signoff-18 and
-checks-14), the steps after the command on a72ad1c (views-9) and `make
-release` of c95167a (release-3). Rows naming
-1e273a4 are of the same chip, measured before the release. Rows naming
-0952308 are of the chip that `make signoff` of that commit built from an
-empty build folder (run signoff-15, design of e5932ae with the flow
-changes of 0952308); rows naming e5932ae alone are of the chip of
-flow-kit-1 (same design, flow before 0952308, sign-off run signoff-14);
-the other rows are of release 1.0's chip (hotspot-2, stage of eb04933 on
-the build of 18fea22) and have not been measured again. Figures
-from placement or from the tree use estimated parasitics and are
-estimates.
-
-| Target | Limit | Release 1.2, chip of 160f57f | Run | Release 1.1 and earlier chips | Commit, run |
+| Target | Limit | Release 1.3, chip of ecf2e7d | Run | Release 1.2, chip of 160f57f | Run |
 |---|---|---|---|---|---|
-| hit interval per axis (bench_hit_cycles) | <= 2.0 core cycles | 2.00 | release-4 | 2.00 | e5932ae, 2a08d7d, signoff-18; afde3e9, signoff-11 |
-| bin interval (bench_bin_cycles) | <= 2.0 core cycles | 2.00 | release-4 | 2.00 | e5932ae, 2a08d7d, signoff-18; afde3e9, signoff-11 |
-| output rate (bench_output_mpts) | >= 33.3 M points/s | 33.33 | release-4 | 33.33 | e5932ae, 2a08d7d, signoff-18; afde3e9, signoff-11 |
-| coverage, lines and branches | >= 90% each | 99.8%, 99.8% (packer lines 555 and 556 not reached) | release-4 | 99.8%, 99.8% (packer lines 555 and 556 not reached) | afde3e9, signoff-11 |
-| mutants caught, all and control | >= 85%, >= 70% | 100%, 95% (the survivor proved equivalent by proof-1) | release-4 | 100%, 95% (1 survivor, proved equivalent by proof-1) | cdca1c2, mutants-1 |
-| cells, synthesis | about 31,000 (early estimate), ceiling 62,000 | 56,861 with the signal pads | release-4 | 56,851 with the signal pads (release 1.0: 56,761 standard cells, 56,833 with the pads), planned size corrected in the specification | e5932ae, record-4; afde3e9, size-1 |
-| outline, die area (goal at RTL freeze) | <= 7,250,000 um2 | 7,246,864 um2 (2,692 um square) | release-4 | 7,246,864 um2 (2,692 um square) | afde3e9, signoff-11 |
-| core utilization after routing | <= 52% | 34.4% (cells and SRAMs); cell area 926,558 um2 (release 1.1: 933,117 um2) | release-4 | 34.3% (cells and SRAMs) | afde3e9, signoff-11 |
-| setup, every mode, slow corner with OCV | >= 0 | +0.346 ns, the worst of every mode (+0.3458 ns); signoff-19's chip before the SRAM output buffers +0.353 ns | release-4; signoff-19 | +0.250 ns, the worst of every mode (+0.24974 ns); signoff-15's chip +0.279 ns (func and bist), +2.384 ns (shift); flow-kit-1's chip +0.299 ns; release 1.0: +0.070 ns | 2a08d7d, signoff-18; c95167a, release-3; 0952308, signoff-15 |
-| setup with the kit's current standard-cell Liberty, slow corner | >= 0 | +0.226 ns (func and bist), +2.197 ns (shift) | views-11 | +0.087 ns (func and bist), +2.382 ns (shift); signoff-15's chip +0.116 ns; release 1.0's chip: -0.089 ns | a72ad1c, views-9; 0952308, kit-liberty-3; f2df201, kit-liberty-1 |
-| hold, every mode, slow and fast | >= 0 | +0.101 ns, the worst of every mode and corner (+0.10103 ns) | release-4 | +0.110 ns, the worst of every mode and corner (+0.10995 ns); signoff-15's chip +0.101 ns (fast corner, func and bist), +0.137 ns (shift) | 2a08d7d, signoff-18; c95167a, release-3; 0952308, signoff-15 |
-| hold with the kit's current standard-cell Liberty | >= 0 | +0.083 ns (fast corner, every mode), +0.242 ns at the slow corner | views-11 | +0.061 ns (fast corner, func and bist), +0.107 ns (shift), +0.317 ns at the slow corner; signoff-15's chip +0.052 ns | a72ad1c, views-9; 0952308, kit-liberty-3 |
-| slew, capacitance and fanout | Liberty and SDC limits | met in every mode and corner (electrical 28 of 28), clock slew 88 ps at the typical corner; signoff-19's chip failed capacitance on one SRAM output (65.62 fF against 64 fF) | release-4; signoff-19 | met in every mode and corner (electrical 28 of 28), clock slew within 150 ps at the typical corner (flow-kit-1's chip: 188.84 ps on two clock pins) | 2a08d7d, signoff-18; 0952308, signoff-15 |
-| clock insertion from the pad, routed | <= 3.5 ns | 3.095 ns | checks-17 | 2.693 ns; signoff-15's chip 2.710 ns (3.057 ns before the hot-spot stage); release 1.0: 2.802 ns | 2a08d7d, checks-14; 1e273a4, checks-13; 0952308, checks-12 |
-| clock skew, routed | <= 0.6 ns | 0.518 ns | checks-17 | 0.310 ns (0.669 ns before the hot-spot stage, tree-eco-1, on the same tree); flow-kit-1's chip missed with 0.630 ns; release 1.0: 0.371 ns | 2a08d7d, checks-14; 1e273a4, checks-13; 0952308, tree-eco-1 |
-| static IR drop per rail at the virus load | <= 1.6% | VDD 0.558% (6.70 mV), VSS 0.447% (5.37 mV), sign-off's analysis, and the project's IR limit on its rail voltages | release-4; views-11 | VDD 0.540% (6.48 mV), VSS 0.415% (4.98 mV), sign-off's analysis (ir 2 of 2) and the project's IR script on its rail voltages; 0.649% and 0.501% before the hot-spot stage | 2a08d7d, signoff-18; a72ad1c, views-9 |
-| the same at 1.25 times the virus load | <= 2% | VDD 0.698%, VSS 0.559% (scaled) | release-4 | VDD 0.675%, VSS 0.519% (static drop scales with the load current) | a72ad1c, views-9 |
-| IR hot spots cleared | every tile at or above 90% of the old worst falls below it, no other rises | 74 of 74 on VDD, 29 of 29 on VSS, none new (`make check-hotspots`) | views-11 | 68 of 68 on VDD, 63 of 63 on VSS, none new (`make check-hotspots`, runs/ir_hotspots_table_release11.rst) | a72ad1c, views-9 |
-| BIST power against the virus, without the pads | the IR sign-off stands on the virus | the BIST draws 21.5% more (114.04 against 93.85 mW), the virus 0.8% more with the pads; drop at 1.25 times the BIST load scaled to 0.848% VDD, 0.679% VSS | bist-power-5 | the BIST draws 21.7% more (112.61 against 92.51 mW), the virus 0.5% more with the pads; drop at 1.25 times the BIST load scaled to 0.822% VDD, 0.631% VSS | 2a08d7d, bist-power-4 (signoff-15's chip 21.7%, bist-power-3; release 1.0's chip 21.6%, bist-power-1) |
-| virus power above the sustained workload, total | virus > workload | +8.55 mW (120.44 against 111.89 mW) | checks-17 | +8.01 mW (118.67 against 110.66 mW) | 2a08d7d, checks-14; 1e273a4, checks-13 |
-| the same without the pads | virus > workload | +1.88 mW (93.85 against 91.97 mW) | checks-17 | +1.84 mW (92.51 against 90.67 mW) | 2a08d7d, checks-14; 1e273a4, checks-13 |
-| scan shift through every chain | 16 chains pass | 16 of 16, 6,776 flops, routed netlist | checks-17 | 16 of 16, 6,778 flops, routed netlist | 2a08d7d, checks-14; 1e273a4, checks-13 |
-| no unknown control output after reset | none | none | checks-17 | none | 2a08d7d, checks-14; 1e273a4, checks-13 |
-| antenna, each diode and driver counted from the metal that joins it (`make check-antenna`) | metal ratio < 200, via ratio < 20 | not run on this chip; the chip of 44bff27: 0 markers in 31 rules | antenna-3 | not run | \- |
-| LVS of the GDS | clean | clean, 20 items | release-4 | clean, 20 items | 2a08d7d, signoff-18; c95167a, release-3; 15e430d, signoff-12 |
-| DRC of the GDS | clean | clean without the kit's extra decks, which the release bars leave out at this size (1,207 Pad.fR markers of the kit's bond pads, which sign-off does not count); density: active 39.81%, no density marker; the whole command's runs with the extra decks had not ended when this was written (signoff-21 stopped with its session after over 5.7 hours of CPU in extra decks 0 and 4, in signoff-23 those two decks were still running after 5.0 hours, every other deck clean, when its machine was shut down; signoff-24's DRC had not ended when this was written) | release-4; signoff-21; signoff-23; signoff-24 | clean, every deck with the kit's extra rules (1,207 Pad.fR markers of the kit's bond pads, which sign-off does not count); density: active 39.83%, no density marker (signoff-16's chip of 0952308 failed AFil.g2 at 24.18% and 24.31%, release-t2); release 1.0: active 39.79% | 2a08d7d, signoff-18; 15e430d, signoff-12 |
-| memory BIST through the downlink, final netlist | every SRAM passes | all 14 SRAMs pass both tests (BIST status 8000), zero-delay simulation of the routed netlist; sign-off's gate-level runs pass (gatesim 22 of 22) | views-11; release-4 | all 14 SRAMs pass both tests (BIST status 8000), zero-delay simulation of the routed netlist; sign-off's gate-level runs pass too (gatesim 20 of 20) | a72ad1c, views-9; 2a08d7d, signoff-18 |
-| whole sign-off command, every mode and corner | SIGNOFF PASS | not passed yet: signoff-20's command was stopped by the out-of-memory killer and signoff-21's by its session's stop; in signoff-22, signoff-23 and signoff-24 every check but DRC passed, LVS among them; the DRC of signoff-22 and signoff-23 had not ended when their sessions stopped, and signoff-24's had not ended when this was written | signoff-20; signoff-21; signoff-22; signoff-23; signoff-24 | SIGNOFF PASS with 30 checks, DRC with the kit's extra rules among them (the lock is compared by lock-2); release 1.0: 31 checks on its clean build | 2a08d7d, signoff-18; 15e430d, signoff-12 |
-| release bars (`signoff run --release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS, 30 checks, nothing open | release-4 | SIGNOFF PASS, 30 checks, signoff/pending empty (lock-2 passes the lock); release 1.0: 31 checks | c95167a, release-3, lock-2; 5decd57, release-1 |
-| link reset against words in flight | every word whole or not at all, every point delivered or counted | 48 of 48 episodes pass, every core cycle of the word pattern (the bench's linkreset run, also in release-4); 20 of 48 fail on release 1.1's RTL | bench-4; release-4; linkreset-1 | not tested | \- |
-| link stream of the RTL against the netlist with sign-off delays | equal | equal at the slow and fast corners, resets (to 135 us) and workload runs | link-stream-3 | not tested | \- |
+| hit interval per axis (bench_hit_cycles) | <= 2.0 core cycles | 2.00 | release-6 | 2.00 | release-4 |
+| bin interval (bench_bin_cycles) | <= 2.0 core cycles | 2.00 | release-6 | 2.00 | release-4 |
+| output rate (bench_output_mpts) | >= 33.3 M points/s | 33.33 | release-6 | 33.33 | release-4 |
+| coverage, lines and branches | >= 90% each | 99.8%, 99.8% (packer lines 555 and 556 not reached) | release-6 | 99.8%, 99.8% (packer lines 555 and 556 not reached) | release-4 |
+| mutants caught, all and control | >= 85%, >= 70% | 100%, 95% (the survivor proved equivalent by proof-1) | release-6 | 100%, 95% (the survivor proved equivalent by proof-1) | release-4 |
+| cells, synthesis | about 31,000 (early estimate), ceiling 62,000 | 56,861 with the signal pads | release-6 | 56,861 with the signal pads | release-4 |
+| outline, die area (goal at RTL freeze) | <= 7,250,000 um2 | 7,246,864 um2 (2,692 um square) | release-6 | 7,246,864 um2 (2,692 um square) | release-4 |
+| core utilization after routing | <= 52% | 34.8% (cells and SRAMs); cell area 941,650 um2 | release-6 | 34.4% (cells and SRAMs); cell area 926,558 um2 | release-4 |
+| setup, every mode, slow corner with OCV | >= 0 | +0.302 ns, the worst of every mode (+0.30167 ns, func and bist); shift +2.175 ns | release-6 | +0.346 ns, the worst of every mode (+0.3458 ns) | release-4 |
+| setup with the kit's current standard-cell Liberty, slow corner | >= 0 | +0.125 ns (func and bist), +2.159 ns (shift) | views-13 | +0.226 ns (func and bist), +2.197 ns (shift) | views-11 |
+| hold, every mode, slow and fast | >= 0 | +0.097 ns, the worst of every mode and corner (+0.096509 ns, shift, slow corner); func and bist +0.132 ns (fast corner) | release-6 | +0.101 ns, the worst of every mode and corner (+0.10103 ns) | release-4 |
+| hold with the kit's current standard-cell Liberty | >= 0 | +0.065 ns (shift, slow corner), +0.112 ns at the fast corner (every mode) | views-13 | +0.083 ns (fast corner, every mode), +0.242 ns at the slow corner | views-11 |
+| slew, capacitance and fanout | Liberty and SDC limits | met in every mode and corner (electrical 28 of 28), clock slew 47.5 ps at the typical corner; the views' reports with the kit's current Liberty at the slow corner read one SRAM input over its slew limit (u_core.u_out_fifo.u_bank1.u_macro/A_WEN, 0.613 ns against 0.595 ns), and at every corner count each antenna diode as a fanout load (42 pins at 9 or 10 against 8) | release-6; views-13 | met in every mode and corner (electrical 28 of 28), clock slew 88 ps at the typical corner; the views read no pin over a limit but the 19 board-facing pad pins | release-4; views-11 |
+| clock insertion from the pad, routed | <= 3.5 ns | 2.880 ns | checks-21 | 3.095 ns | checks-17 |
+| clock skew, routed | <= 0.6 ns | 0.326 ns | checks-21 | 0.518 ns | checks-17 |
+| static IR drop per rail at the virus load | <= 1.6% | VDD 0.548% (6.57 mV), VSS 0.430% (5.16 mV), sign-off's analysis, and the project's IR limit on its rail voltages | release-6; views-13 | VDD 0.558% (6.70 mV), VSS 0.447% (5.37 mV), sign-off's analysis, and the project's IR limit on its rail voltages | release-4; views-11 |
+| the same at 1.25 times the virus load | <= 2% | VDD 0.684%, VSS 0.538% (scaled) | release-6 | VDD 0.698%, VSS 0.559% (scaled) | release-4 |
+| IR hot spots cleared | every tile at or above 90% of the old worst falls below it, no other rises | 71 of 71 on VDD, 56 of 56 on VSS, none new (`make check-hotspots`, runs/ir_hotspots_table_antenna.rst) | views-13 | 74 of 74 on VDD, 29 of 29 on VSS, none new (`make check-hotspots`) | views-11 |
+| BIST power against the virus, without the pads | the IR sign-off stands on the virus | the BIST draws 21.3% more (114.59 against 94.45 mW), the virus 0.9% more with the pads; drop at 1.25 times the BIST load scaled to 0.830% VDD, 0.652% VSS | bist-power-6 | the BIST draws 21.5% more (114.04 against 93.85 mW), the virus 0.8% more with the pads; drop at 1.25 times the BIST load scaled to 0.848% VDD, 0.679% VSS | bist-power-5 |
+| virus power above the sustained workload, total | virus > workload | +8.59 mW (121.05 against 112.45 mW) | checks-21 | +8.55 mW (120.44 against 111.89 mW) | checks-17 |
+| the same without the pads | virus > workload | +1.92 mW (94.45 against 92.53 mW) | checks-21 | +1.88 mW (93.85 against 91.97 mW) | checks-17 |
+| scan shift through every chain | 16 chains pass | 16 of 16, 6,776 flops, routed netlist | checks-21 | 16 of 16, 6,776 flops, routed netlist | checks-17 |
+| no unknown control output after reset | none | none | checks-21 | none | checks-17 |
+| antenna, each diode and driver counted from the metal that joins it (`make check-antenna`) | metal ratio < 200, via ratio < 20 | 0 markers in 31 rules | antenna-5 | not run; two SRAM input nets break the kit's rule counted this way, at 240 (Metal3) and 236 (Metal4), as read on its stream outside the project's runs | \- |
+| LVS of the GDS | clean | clean, 20 items | release-6 | clean, 20 items | release-4 |
+| DRC of the GDS | clean | clean without the kit's extra decks, which the release bars leave out at this size (1,207 Pad.fR markers of the kit's bond pads, which sign-off does not count); density: active 39.84%, no density marker; in the whole command, extra decks 1, 2, 3 and 5 clean, and 0 and 4 still running at 21:23 (signoff-26) | release-6; signoff-26 | clean without the kit's extra decks, which the release bars leave out at this size; density: active 39.81%, no density marker; the extra decks 0 and 4 did not end in any whole command | release-4; signoff-21 to signoff-24 |
+| memory BIST through the downlink, final netlist | every SRAM passes | all 14 SRAMs pass both tests (BIST status 8000), zero-delay simulation of the routed netlist; sign-off's gate-level runs pass (gatesim 22 of 22) | views-13; release-6 | all 14 SRAMs pass both tests (BIST status 8000), zero-delay simulation of the routed netlist; sign-off's gate-level runs pass (gatesim 22 of 22) | views-11; release-4 |
+| whole sign-off command, every mode and corner | SIGNOFF PASS | not passed yet: every check but DRC passed, LVS among them; the extra DRC decks 0 and 4 had not ended at 21:23 | signoff-26 | not passed: every check but DRC passed, and the extra DRC decks 0 and 4 did not end | signoff-21 to signoff-24 |
+| release bars (`signoff run --release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS, 30 checks, nothing open | release-6 | SIGNOFF PASS, 30 checks, nothing open | release-4 |
+| link reset against words in flight | every word whole or not at all, every point delivered or counted | 48 of 48 episodes pass, every core cycle of the word pattern (the bench's linkreset run, in release-6) | release-6 | 48 of 48 episodes pass; 20 of 48 fail on release 1.1's RTL | bench-4; release-4; linkreset-1 |
+| link stream of the RTL against the netlist with sign-off delays | equal | equal at the slow and fast corners, resets (to 135 us) and workload runs | link-stream-4 | equal at the slow and fast corners, resets (to 135 us) and workload runs | link-stream-3 |
 
 Runs signoff-7 and signoff-8 are the whole command on the chip after the
 ECO stage. Runs hotspot-2, signoff-11, release-t1, checks-8 and views-3
@@ -222,37 +179,38 @@ whose inputs are unchanged in content is kept (see Kept stages below).
 8 threads, `NUM_CORES`), runs the whole sign-off command into
 build/signoff, and the project's own scripts on the final database, each
 with its failing case. The four-state reset check, the clock tree, scan
-shift, virus power, the antenna check (`make check-antenna`, 32
-minutes on 8 threads beside CI in antenna-3) and the failing cases of the hot-spot
-comparison and of the BIST simulation run beside the command; the IR limit, the hot-spot
-comparison before and after the stage (`check-hotspots`), the IR maps,
-the memory BIST on the final netlist (`bist-final`) and the hand-off
-views follow it, since they read its ir folder. It fails when the command
-or any script fails. `make release` runs `signoff run --release` into
-build/signoff-release on the chip that `make signoff` built, after the
-whole command: beside it, the two commands, their DRC decks and the
-scripts that `make signoff` runs beside its command outgrew the
-machine's 47 GB, and the kernel stopped one command (signoff-20).
+shift, virus power, the antenna check (`make check-antenna`, 51 minutes
+on 8 threads in antenna-5) and the failing cases of the hot-spot
+comparison and of the BIST simulation run beside the command; the IR
+limit, the hot-spot comparison before and after the stage
+(`check-hotspots`), the IR maps, the memory BIST on the final netlist
+(`bist-final`) and the hand-off views follow it, since they read its ir
+folder. It fails when the command or any script fails. Its recipe calls
+make, so `make -n signoff` starts the command as well; `make
+stage-status` shows what a build would redo. `make release` runs `signoff
+run --release` into build/signoff-release on the chip that `make signoff`
+builds, and must not run beside the whole command: the two commands,
+their DRC decks and the scripts beside them outgrow the machine's 47 GB,
+and the kernel stopped one command each time (signoff-20, release-5).
 
 Outside CI: `make proof-mbist` and `make proof-mbist-cases` (the BIST
-survivor's equivalence, below), `make size-report` and
-`make size-report-cases` (the cell count per unit of the specification's
+survivor's equivalence, below), `make size-report` and `make
+size-report-cases` (the cell count per unit of the specification's
 Sizing section), `make size-buffers` (buffers at each flow stage), and
-`make bist-power` with `make bist-power-cases` (the power of the bist run
-against the virus's, runs/bist_power.rst). `make link-stream` compares the output
-link's stream of the RTL with that of the final netlist with sign-off's
-delays at the slow and fast corners (Icarus with an SDF from OpenSTA, on
-the inputs recorded from the RTL run), and `make link-stream-cases`
-shows it failing on a word or a crossing moved by one cycle; it takes
-about half an hour (runs/output_link.rst).
+`make bist-power` with `make bist-power-cases` (the power of the bist
+run against the virus's, runs/bist_power.rst). `make link-stream`
+compares the output link's stream of the RTL with that of the final
+netlist with sign-off's delays at the slow and fast corners (Icarus with
+an SDF from OpenSTA, on the inputs recorded from the RTL run), and `make
+link-stream-cases` shows it failing on a word or a crossing moved by one
+cycle; it takes about half an hour (runs/output_link.rst).
 
 runs/signoff.csv is the sign-off command's record of the main figures,
-written by `signoff run signoff/roc_chip.toml --record` (run eco-load-2,
-on the chip of 663ccfb, to which the chip of 160f57f holds within 2% in
-release-4; record-5 was release 1.1's chip, record-4 flow-kit-1's and
-record-3 release 1.0's) and committed as written. The command's
-`record` check holds every whole run within 2% of it, so a change that
-moves those figures is recorded again in the same commit.
+written by `signoff run signoff/roc_chip.toml --record` on release 1.3's
+chip (run record-7; eco-load-2 recorded release 1.2's, record-5 release
+1.1's and record-3 release 1.0's) and committed as written. The
+command's `record` check holds every whole run within 2% of it, so a
+change that moves those figures is recorded again in the same commit.
 
 The design is flat, so there is no flat-timing script across levels.
 
@@ -287,14 +245,14 @@ variant.
 |---|---|
 | synth | rtl/, constraints/, flow/config.mk |
 | floorplan | flow/setup.tcl, clock_root.tcl, pads.tcl, tracks.tcl, routing_layers.tcl, macros.tcl, rows.tcl, pdn.tcl |
-| place | flow/placed.tcl, scan_chains.tcl, check_place.tcl |
-| cts | flow/clock_trunk.tcl, cts.tcl, clock_rows.tcl, hold.tcl, delay_cell.tcl |
-| grt | flow/routing_layers.tcl, hold.tcl, delay_cell.tcl |
+| place | flow/placed.tcl, diodes.tcl, scan_chains.tcl, check_place.tcl |
+| cts | flow/clock_trunk.tcl, cts.tcl, clock_rows.tcl, hold.tcl, delay_cell.tcl, diodes.tcl |
+| grt | flow/routing_layers.tcl, hold.tcl, delay_cell.tcl, diodes.tcl |
 | route, gds | none |
-| post-route | flow/post_route_shift.tcl, post_route.tcl, route_changes.tcl, routing_layers.tcl, delay_cell.tcl |
-| eco | flow/eco.tcl, route_changes.tcl, routing_layers.tcl, chip_fill.py, the kit's sealring.py and filler.py |
+| post-route | flow/post_route_shift.tcl, post_route.tcl, route_changes.tcl, routing_layers.tcl, delay_cell.tcl, diodes.tcl |
+| eco | flow/eco.tcl, routed_session.tcl, route_changes.tcl, routing_layers.tcl, diodes.tcl, chip_fill.py, the kit's sealring.py and filler.py |
 | ir-before | design.json, signoff/*.toml, signoff/pending, tb/, rtl/, model/, constraints/ |
-| hotspot | flow/hotspot.tcl, hotspot_grid.tcl, route_changes.tcl, routing_layers.tcl, chip_fill.py, the kit's sealring.py and filler.py |
+| hotspot | flow/hotspot.tcl, hotspot_grid.tcl, routed_session.tcl, route_changes.tcl, routing_layers.tcl, narrow_gaps.tcl, diodes.tcl, chip_fill.py, the kit's sealring.py and filler.py |
 
 Before a stage, its stamp is computed again. When it equals the record
 and the stage's results are there, make prints `stage NAME kept` and runs
@@ -393,6 +351,47 @@ standard-cell Liberty, which sign-off reads, and once with the kit's
 current library, which the flow's repair reads. INDEX.txt tabulates both.
 The Liberty models of the chip are written from the flow's copy.
 
+## Release 1.3: antenna diodes at the SRAM pins
+
+Release 1.3 is commit ecf2e7d: f091531 with signoff/pending emptied and
+runs/signoff.csv recorded on its chip. Its design is release 1.2's;
+only the flow changed. runs/antenna.rst records the runs.
+
+What changed since release 1.2, and why:
+
+| Change | Commit | Why |
+|---|---|---|
+| a fixed sg13g2_antennanp on the free site nearest each SRAM input, placed after global placement within six rows of the keep-out | 44bff27 | on release 1.2's stream two nets into SRAM inputs broke the kit's antenna rule when each diode and driver counts only from the metal that joins it: u_core.u_cand_col.g_slot[2].u_sram.u_macro/A_ADDR[4] at 240 on Metal3 and u_core.u_out_fifo.u_bank0.u_macro/A_BIST_ADDR[0] at 236 on Metal4, against 200, as read on that stream outside the project's runs; the router's check does not see the metal inside the SRAMs, and the kit's deck counts a driver that only a higher metal joins |
+| a diode beside every cell input that an SRAM output drives | 44bff27 | the same rule, for the nets that leave the SRAMs |
+| every stage that edits the netlist (hold sessions, post-route repair, ECO) joins each diode to its pin's net again, makes missing ones, removes orphans and errors out if a pin has none | 44bff27 | repair splits nets in front of SRAM pins (84 joins after placement repair in antenna-1) |
+| the two rows beside each FIFO bank's keep-out in the east pockets are no longer blocked | 44bff27 | room for the bank's diodes near its pins |
+| `make check-antenna`, a copy of the kit's antenna deck made at run time that counts each diode and driver only from the metal that joins it, runs beside the command in `make signoff`; its failing case is in `make ci` | 44bff27 | the command's antenna check and the kit's deck pass both faulty nets |
+| runs/signoff.csv recorded on this chip | ecf2e7d | the exceptions cover 1,024 endpoints, against 984 on release 1.2's chip (antenna-4) |
+
+| Step | Commit | Run | Result |
+|---|---|---|---|
+| flow with the diodes from an empty build folder (8 threads) | 44bff27 | antenna-1 | 2 hours 46 minutes; 1,850 pins with their diodes; detailed route with 0 violations in every stage |
+| the command's slack and antenna checks, and the project's antenna check | 44bff27 | antenna-2, antenna-3 | pass: setup +0.302 ns, hold +0.097 ns; 0 markers in 31 rules |
+| every check of the command but DRC, and the project's scripts, on antenna-1's chip | 44bff27 | antenna-4 | every check passes but record: 1,024 excepted endpoints against the 984 of runs/signoff.csv |
+| flow of the release from the floorplan stage on, synthesis kept (8 threads) | ecf2e7d | rebuild-2 | 16:02 to 18:46 UTC on 2026-12-28, 2 hours 44 minutes; global route with no overflow, detailed route with 0 violations; databases equal to antenna-1's byte for byte, final GDS equal under strmcmp |
+| record of figures | ecf2e7d | record-7 | 18 checks pass; 17 figures written to runs/signoff.csv |
+| release bars beside a whole command that `make -n signoff` started | ecf2e7d | release-5, signoff-25 | the out-of-memory killer stopped release-5's command; signoff-25 stopped by hand with every check but DRC and LVS passed |
+| release bars, `make release`, alone | ecf2e7d | release-6 | SIGNOFF PASS, 30 checks, nothing open, 19:30 to 20:03 UTC; DRC without the kit's extra decks, active 39.84% |
+| project scripts beside the command, and the antenna check | ecf2e7d | checks-21, antenna-5 | reset, clock tree (insertion 2.880 ns, skew 0.326 ns), scan (16 of 16), virus power (+2.1% without the pads) and every failing case pass; 0 antenna markers in 31 rules |
+| IR limit, hot-spot comparison, maps, BIST on the final netlist and views, on release-6's drop analysis | ecf2e7d | views-13 | every step passes: drop 0.548% VDD and 0.430% VSS, 71 of 71 and 56 of 56 hot spots cleared, all 14 SRAMs pass the BIST on the final netlist, kit's Liberty setup +0.125 ns and hold +0.065 ns; with that Liberty one SRAM input reads 0.613 ns against its slew limit of 0.595 ns, and the reports count diodes into a fanout over 8 on 42 pins |
+| link stream and BIST power on the final chip | ecf2e7d | link-stream-4, bist-power-6 | the link stream is equal at both corners, resets and workload, and both failing cases fail; the BIST draws 21.3% more than the virus without the pads, the virus 0.9% more with them |
+| cells in the blockage boxes | ecf2e7d | band-cells-3 | 32 cells, up to 21.18 um in |
+| whole `make signoff`, alone, on a copy of the build | ecf2e7d | signoff-26 | every stage kept; command from 20:04 UTC; every check but DRC passed by 20:36, LVS 20 of 20; the scripts beside it give checks-21's figures; extra DRC decks 0 and 4 still running at 21:23, the other decks clean; no verdict |
+
+The ECO stage's rule that buffers an SRAM output over 80% of its
+capacitance limit (663ccfb, for one output of 65.62 fF against 64 fF on
+the chip of 46b952d) finds no such output on this chip and adds no
+buffer (rebuild-2). It is a rule over every SRAM output, not a patch of
+that layout, so it stays in the flow. No other ECO or metal change of
+the flow is tied to an earlier layout: the hot-spot stage's straps and
+clock buffer moves follow this chip's own drop analysis (ir-before), and
+its narrow-gap fill found no gap on this chip.
+
 ## Release 1.2: output link on clk
 
 Release 1.2 is commit e7bb847: 160f57f with signoff/pending emptied.
@@ -447,6 +446,37 @@ What changed since release 1.1, and why:
 | flow from an empty build folder, fresh clone (8 threads) | 567d59e | signoff-24 | 15:25 to 19:26 UTC on 2026-12-27 through the hot-spot stage, 4 hours 1 minute; global route with no overflow, detailed route with 0 violations; the layout picture equals runs/layout.png byte for byte |
 | whole command on that chip, and the project scripts beside it | 567d59e | signoff-24, checks-20 | every check but DRC passed by 20:10, LVS 20 of 20 in 2,636 s, setup +0.346 ns and hold +0.101 ns as in signoff-22; the scripts give the figures of checks-19; DRC from 19:47 had not ended when this was written |
 
+What stayed open on release 1.2's chip, besides the items that still
+stand under Open items:
+
+- Its stream breaks the kit's antenna rule on two SRAM input nets, each
+  diode and driver counted only from the metal that joins it: 240 on
+  Metal3 and 236 on Metal4 against 200, as read on that stream outside
+  the project's runs (see Release 1.3).
+- The whole command, with the kit's extra DRC decks, has not passed on
+  this chip: signoff-20's command was stopped by the out-of-memory killer
+  beside the release bars, signoff-21's by its session's stop, and
+  the DRC of signoff-22 and signoff-23 had not ended when their
+  sessions stopped, and signoff-24's had not ended when it was last
+  recorded. The release bars, which leave those decks out at this size,
+  pass (release-4). The extra decks 0 and 4 run on one thread each and
+  took over 5.7 hours of CPU in signoff-21 and over 5.0 hours in
+  signoff-23, against 3.6 and 4.1 hours on release 1.1's chip. From an
+  empty build folder, signoff-24 reached the command after 4 hours 1
+  minute, so a whole `make signoff` with these decks runs longer than
+  eight hours on this machine.
+- The clock skew is 0.518 ns against the limit of 0.6 ns (release 1.1:
+  0.310 ns), with the latest clock pin a column SRAM's. The clock rule
+  kept 39 of 50 spans across an SRAM row on this tree.
+- 20 cells reach into the boxes of the partial placement blockages, up to
+  13.50 um into the west channel mouth's box (band-cells-2), since the
+  routing stages legalize with the blockages out. The hot-spot stage
+  fills the narrow gaps that this leaves beside the boxes.
+- The memory BIST draws 21.5% more core power than the virus (bist-power-5);
+  the drop at 1.25 times the BIST load, scaled by the core power, is
+  0.848% on VDD and 0.679% on VSS, not analysed with the BIST's own
+  spread of current.
+
 ## Release 1.0
 
 Release 1.0 is commit 5decd57: the chip that `make signoff` builds from a
@@ -465,15 +495,15 @@ Liberty models and the build's stage records, not the chip.
 | release bars, `make release` | 5decd57 | release-1 | SIGNOFF PASS, 31 checks, nothing open, in 32 minutes |
 
 Every figure that the command records on the clean build equals that of
-hotspot-2, on which signoff-11 had passed. The release bars leave out the
-kit's extra DRC rules at this size, and the whole command runs them.
-Every check of the command passes on the release, and signoff/pending was
-empty at 5decd57. What the release does not cover is listed under Open items, the
-main ones being setup at the slow corner with the kit's later
-standard-cell Liberty (-0.089 ns in run views-5, on the final chip, where
-sign-off reads +0.070 ns with the flow's copy), the zero-delay BIST
-simulation of the final netlist, and the virus's margin of 2.0% over the
-workload without the pads.
+hotspot-2, on which signoff-11 had passed. The release bars leave out
+the kit's extra DRC rules at this size, and the whole command runs them.
+Every check of the command passes on the release, and signoff/pending
+was empty at 5decd57. What the release does not cover is listed under
+Open items, the main ones being setup at the slow corner with the kit's
+later standard-cell Liberty (-0.089 ns in run views-5, on the final
+chip, where sign-off reads +0.070 ns with the flow's copy), the
+zero-delay BIST simulation of the final netlist, and the virus's margin
+of 2.0% over the workload without the pads.
 
 A clean `make signoff` of 7a8f9d5 (run signoff-13), the first from an
 empty build with the stage records, rebuilt the same chip on another
@@ -497,18 +527,18 @@ steps after the command, run again on a72ad1c (views-9), pass, and `make
 release` of c95167a on the same build (run release-3) passed with
 nothing open (runs/release_1_1.rst).
 
-What is not signed off: the build was made by stage-kept runs of
-0952308 to 1e273a4 (signoff-15, signoff-17b and hotspot-4), not by one
-`make signoff` from an empty build folder. A flow from an empty build
-folder in a fresh clone (run rebuild-1, of 2a08d7d with the flow changes
-of 0fcf225, which share the clock-tree and routing helpers) made a final GDS that strmcmp finds equal to the release chip,
-with every database up to detailed routing equal byte for byte, but the
-whole command has not run on that build. Nor has one `make signoff`
-of the release commit passed end to end: the command and the scripts
-beside it ran in `make signoff` of 2a08d7d, and the steps after it on
-a72ad1c, whose mend reads no input of the command or of those scripts.
-The other open items are listed under Open items and in
-signoff/pending.
+What is not signed off: the build was made by stage-kept runs of 0952308
+to 1e273a4 (signoff-15, signoff-17b and hotspot-4), not by one `make
+signoff` from an empty build folder. A flow from an empty build folder
+in a fresh clone (run rebuild-1, of 2a08d7d with the flow changes of
+0fcf225, which share the clock-tree and routing helpers) made a final
+GDS that strmcmp finds equal to the release chip, with every database up
+to detailed routing equal byte for byte, but the whole command has not
+run on that build. Nor has one `make signoff` of the release commit
+passed end to end: the command and the scripts beside it ran in `make
+signoff` of 2a08d7d, and the steps after it on a72ad1c, whose mend reads
+no input of the command or of those scripts. The other open items are
+listed under Open items and in signoff/pending.
 
 What changed since release 1.0, and why:
 
@@ -561,60 +591,7 @@ routing of changed nets share their helpers. It leaves the chip as it is
 from cts on differ from the release's, so a build of main redoes those
 stages, and the whole command has not run on a commit after c95167a.
 
-## Open items
-
-On the chip of 44bff27, with the diodes at the SRAM pins (signoff/pending
-rows antenna-chip and diode-reach):
-
-- The whole command, the release bars and the project's scripts beside
-  and after the command (clock tree, scan, power, IR, views) have not
-  been run; only the command's antenna and slack checks (antenna-2) and
-  the project's antenna check (antenna-3).
-- Diodes of the outermost pins of the end SRAMs lie 36 to 39 um from
-  their pins, past the channel mouths' blockages (antenna-1).
-- The project's antenna check runs in `make signoff` beside the command;
-  it has not run inside a whole `make signoff`.
-
-On the chip of release 1.2 (160f57f, the output link on clk):
-
-- The whole command, with the kit's extra DRC decks, has not passed on
-  this chip: signoff-20's command was stopped by the out-of-memory killer
-  beside the release bars, signoff-21's by its session's stop, and
-  the DRC of signoff-22 and signoff-23 had not ended when their
-  sessions stopped, nor signoff-24's when this was written. The release
-  bars, which leave those decks out at this size, pass (release-4). The extra decks 0 and 4 run on one thread each and
-  took over 5.7 hours of CPU in signoff-21 and over 5.0 hours in
-  signoff-23, against 3.6 and 4.1 hours on release 1.1's chip. From an
-  empty build folder, signoff-24 reached the command after 4 hours 1
-  minute, so a whole `make signoff` with these decks runs longer than
-  eight hours on this machine.
-- The clock skew is 0.518 ns against the limit of 0.6 ns (release 1.1:
-  0.310 ns), with the latest clock pin a column SRAM's. The clock rule
-  kept 39 of 50 spans across an SRAM row on this tree.
-- 20 cells reach into the boxes of the partial placement blockages, up to
-  13.50 um into the west channel mouth's box (band-cells-2), since the
-  routing stages legalize with the blockages out. The hot-spot stage
-  fills the narrow gaps that this leaves beside the boxes.
-- No run can put a link reset against a status word in flight, since a
-  status word leaves within 52.5 ns of its read and packets are taken at
-  least 20 dl_clk periods apart.
-- The link stream check compares the resets run up to 135 us, before its
-  test-mode part, with the hit clocks moved to 4.0 ns after clk, and its
-  SDF leaves out conditions, timing checks and wires under 20 ps.
-- In test mode the link's load enable is held high, so scan cannot see a
-  stuck-at-1 fault on it (design review DR-18).
-- The memory BIST draws 21.5% more core power than the virus (bist-power-5);
-  the drop at 1.25 times the BIST load, scaled by the core power, is
-  0.848% on VDD and 0.679% on VSS, not analysed with the BIST's own
-  spread of current.
-- Code that repeats a pattern and is left as it is, since mending it
-  changes the chip or a stage's inputs: flow/eco.tcl walks every SRAM's
-  pins twice, and its SRAM output buffer insertion mirrors
-  roc_insert_delay_cell of flow/delay_cell.tcl; scripts/link_sdf.tcl
-  opens its session as scripts/views_session.tcl does, without the
-  derates.
-
-On the chips of release 1.0 and release 1.1:
+What stayed open on the chips of release 1.0 and release 1.1:
 
 The sign-off command fails no item on the chips of release 1.0 and
 release 1.1. On the chip of flow-kit-1 it failed antenna and clocks (run
@@ -690,9 +667,6 @@ those of release 1.0 did (5decd57).
   signoff-15's chip (+0.116 ns). Its worst path runs from the column
   SRAMs' copy of the datapath reset to an SRAM's memory enable, where
   three hold delay cells take 1.81 ns of the arrival (runs/release_1_1.rst).
-- The memory BIST simulation of the final netlist is zero-delay, with the
-  kit's behavioural SRAM models. The timing of the BIST paths rests on
-  sign-off's static timing in mode bist.
 - The active fill margin is thin in one window before the hot-spot stage
   (25.45% against 25% at x 1,600, y 400 in signoff-7, runs/density.rst).
   With the fill of 3be9a1d the chip after the stage reads 39.79% overall
@@ -700,11 +674,6 @@ those of release 1.0 did (5decd57).
   GDS of hotspot-1 with the same fill). The final chip of signoff-13 reads
   the same (density-3). The thinnest window margins are now on Metal2 and
   Metal3 (26.16% and 26.10% against 25%).
-- The virus draws more than the workload without the pads by 2.0% only.
-  The power tool weighs the SRAMs' conditional clock energy by independent
-  pin probabilities, so accesses spread over twelve candidate SRAMs count
-  for less than a busy slot 0, and the virus is judged over a run whose
-  load phase is 20,000 bins to keep setup and drain from diluting it.
 - The memory BIST draws 21.7% more core power than the virus (112.61
   against 92.51 mW without the pads over one BIST test, run
   bist-power-4 on release 1.1's chip), since all 14 SRAMs are accessed
@@ -720,26 +689,86 @@ those of release 1.0 did (5decd57).
   shows why: after the first edits the repair reads no parasitics for the
   nets it has changed (EST-0027, wire load models), and those nets are
   routed again afterwards.
-- The cell count (56,761 standard cells at synthesis) is 83% over the
-  early estimate of about 31,000, within the ceiling of 62,000. The
-  specification's Sizing section gives the count per unit and where the
-  13,284 buffers of synthesis come from (run size-1). The floorplan stage
-  removes them and placement builds 7,091 of its own.
-- A loss total that misses the 2,048-word spacing waits for the next
-  2,048 words, so the last losses of a burst are reported late.
-- One mutant survives. The BIST's bist_running held at 1 in the DISABLE
-  state is equivalent, because the flag is already 1 in every state but
-  IDLE. `make proof-mbist` (run proof-1) proves it by k-induction on a
-  miter of the BIST controller against a copy with that change, with
-  every output equal from reset and the induction closing at depth 4,
-  and `make proof-mbist-cases` finds a counterexample for the flag held
-  at 1 in IDLE.
+
+## Open items
+
+On the chip of release 1.3 (signoff/pending holds each with its figure):
+
+- The whole command, with the kit's extra DRC decks, has not passed on
+  this chip. signoff-26 passed every check but DRC, LVS among them; its
+  extra DRC decks 0 and 4, started at 20:16 UTC, were still running at
+  21:23, and every deck that had ended held no marker that sign-off
+  counts. The extra decks 0 and 4 run flat on one thread each: 3.6 and
+  4.1 hours on release 1.1's chip, and over 5.7 hours of CPU on release
+  1.2's, which never ended. With the flow from an empty build folder (2
+  hours 44 minutes to 4 hours on this machine) a whole `make signoff`
+  runs longer than a session of eight hours.
+- With the kit's current standard-cell Liberty at the slow corner, the
+  views' timing reports (views-13) read one SRAM input over its slew
+  limit: u_core.u_out_fifo.u_bank1.u_macro/A_WEN at 0.613 ns against
+  0.595 ns. Sign-off, which reads the flow's copy of the Liberty, passes
+  it. Its driver is a sg13g2_nor2_1 (_60109_), which also drives a
+  buffer and the pin's diode, and the ECO stage's rule for slow SRAM
+  inputs only swaps buffer drivers (sg13g2_buf_1, 2 and 4) for the 8x
+  size, so it leaves this one. Release 1.2's views read no such pin.
+- The views' timing reports count each antenna diode as a fanout load:
+  42 pins read a fanout of 9 or 10 against the Liberty's limit of 8 at
+  every corner (views-13), clock leaf buffers and repair buffers whose
+  nets reach SRAM pins among them. Sign-off counts diodes as capacitance
+  and not as fanout, and reads 8 at most (release-6).
+- The diodes of the outermost pins of the end SRAMs lie 36.0 to 38.6 um
+  from their pins (rebuild-2), since the channel mouths' partial
+  placement blockages, which the legalizer counts as outside the rows,
+  cover the nearer sites. The project's antenna check passes them.
+- 32 cells reach into the boxes of the partial placement blockages, up
+  to 21.18 um into the east channel mouth's box (band-cells-3), since
+  the routing stages legalize with the blockages out. Sign-off's
+  placement check passes them, and the hot-spot stage found no narrow
+  gap beside the boxes to fill.
+- The clock rule moves a load off a span across an SRAM row only to a
+  same-level net with room under the fanout limit of 8: on this tree it
+  moved 20 such spans and kept 41. The skew is 0.326 ns against the
+  limit of 0.6 ns (checks-21).
+- The virus draws 1.92 mW (2.1%) more than the workload without the pads
+  (94.45 against 92.53 mW, checks-21). The power tool weighs the SRAMs'
+  clock energy by independent pin probabilities, so accesses spread over
+  twelve candidate SRAMs count for little, and the virus is judged over
+  a run whose load phase is 20,000 bins.
+- The memory BIST draws 21.3% more core power than the virus
+  (bist-power-6, 114.59 against 94.45 mW without the pads), since all 14
+  SRAMs are accessed on every cycle; with the pads the virus is larger
+  by 0.9%. The drop at 1.25 times the BIST load, scaled by the core
+  power, is 0.830% on VDD and 0.652% on VSS, within the limit of 2%, but
+  sign-off's drop analysis takes only the virus, so none has run with
+  the BIST's own spread of current (runs/bist_power.rst).
+- The memory BIST simulation of the final netlist is zero-delay, with
+  the kit's behavioural SRAM models; the BIST paths' timing rests on
+  sign-off's static timing in mode bist.
+- No run can put a link reset against a status word in flight, since a
+  status word leaves within 52.5 ns of its read and packets are taken at
+  least 20 dl_clk periods apart.
+- The link stream check compares the resets run up to 135 us, before its
+  test-mode part, with the hit clocks moved to 4.0 ns after clk, and its
+  SDF leaves out conditions, timing checks and wires under 20 ps.
+- In test mode the link's load enable is held high, so scan cannot see a
+  stuck-at-1 fault on it (design review DR-18).
 - Lines 555 and 556 of the packer, where the loss total saturates, are
-  not covered by any bench run. Saturation needs at least 1,458,889 bins
-  (21.9 ms) of overload without a loss word, longer than any bench run.
-  The specification gives the arithmetic under Throughput.
-- Two repeated patterns are left as they are, since mending them would
-  change the chip or a stage's inputs without a new release: the copy
-  loops of the datapath reset and the store clear in rtl/cfg_regs.sv
-  follow one pattern, and scripts/supply_shapes.tcl walks the supply
-  wires as the hot-spot stage's roc_layer_shapes does.
+  not covered by any bench run: saturation needs at least 1,458,889 bins
+  (21.9 ms) of overload without a loss word. A loss total that misses
+  the 2,048-word spacing waits for the next 2,048 words, so the last
+  losses of a burst are reported late.
+- One mutant survives: the BIST's bist_running held at 1 in the DISABLE
+  state, which `make proof-mbist` proves equivalent (proof-1).
+- The stage stamps do not see a kit changed in place, or a setting in
+  the environment under a name that the flow's variables.yaml does not
+  list.
+- Code that repeats a pattern is left as it is, since mending it changes
+  the chip or a stage's inputs: the copy loops of the datapath reset and
+  the store clear in rtl/cfg_regs.sv; scripts/supply_shapes.tcl and the
+  hot-spot stage's roc_layer_shapes; flow/eco.tcl's two walks over every
+  SRAM's pins and its output buffer insertion, which mirrors
+  roc_insert_delay_cell of flow/delay_cell.tcl; and the session opening
+  of scripts/link_sdf.tcl and scripts/views_session.tcl.
+- The cell count (56,861 with the signal pads at synthesis) is 83% over
+  the early estimate of about 31,000, within the ceiling of 62,000 (the
+  specification's Sizing section, run size-1).
