@@ -572,8 +572,9 @@ Release 1.3 (commit ecf2e7d) passes the release bars with nothing open
 (run release-6), and the project's scripts pass on the same build. With
 the kit's current standard-cell Liberty at the slow corner, one SRAM
 input inside the chip reads 0.613 ns against its slew limit of 0.595 ns
-in the hand-off timing reports (run views-13). The release bars leave out the kit's extra DRC decks at this size, and
-the whole sign-off command, which runs them, has not ended on this chip.
+in the hand-off timing reports (run views-13). The release bars leave
+out the kit's extra DRC decks at this size, and the whole sign-off
+command, which runs them, has not ended on this chip.
 Release 1.0 was signed off by a clean ``make signoff`` of commit 15e430d
 from an empty build (run signoff-12, SIGNOFF PASS with 31 checks) and by
 the release bars on that build (run release-1, commit 5decd57).

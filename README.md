@@ -84,6 +84,11 @@ adds 92 TopMetal1 and TopMetal2 straps (14 cut back at the pads' feeds)
 with 5,662 via stacks through the IR hot spots, and moves 40 clock
 buffers, on the routed database of the ECO stage (rebuild-2).
 
+The commits after ecf2e7d fill signoff/pending again, an input of the
+ir-before stage, so a build of main on the release's build folder keeps
+every stage up to the ECO stage and redoes the ir-before and hot-spot
+stages.
+
 Releases 1.2, 1.1 and 1.0 are commits e7bb847, c95167a and 5decd57
 (see their sections below). None of their chips has the diodes at the
 SRAM pins.
